@@ -1,0 +1,222 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan, and again by a second reading of the plan. Each row
+below is a failing case that was shown step by step, with the fix now in the
+specification and the test or run that covers it. Rows S1 to S6 were found
+while the specification was written.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A reorder that waits for whole symbols, with the eight channels'
+       symbols ending together, first reads channel 1 about 2 us after its
+       symbol ends, when its first words are already overwritten; 731 of 2048
+       words a symbol are lost.
+     - serious
+     - The reorder follows each writer in write order, one word or more
+       behind, round-robin over channels; blocks of different channels
+       interleave beat by beat. A word then has one symbol less the reorder's
+       lag before it is overwritten.
+     - bench runs ``workload`` (aligned symbols, full rate),
+       ``overflow``, ``alternating``
+   * - R2
+     - One live map per channel cannot be rewritten between two frames in
+       time, so a user change at a frame boundary tags at least eight
+       minislots with the wrong user.
+     - serious
+     - The map registers hold the next frame's map; the first symbol copies
+       each code into the estimate entry, which is the active map.
+     - bench run ``map_rewrite``
+   * - R3
+     - Ranging results are overwritten by the next data symbol within 0.1 us,
+       and the reorder reads coefficient bits as a user.
+     - serious
+     - Reserved codes 254 (probe) and 255 (unused). Probe entries take only
+       the ranging engine's writes and keep the result across frames; the
+       reorder sends nothing for either code.
+     - bench run ``ranging``
+   * - R4
+     - Packing on clk_qtr samples the demapper's 1 GHz output once in four
+       cycles, losing three subcarriers of four.
+     - minor
+     - Packing and the beat queue are on clk_core; only the output stage and
+       its port registers are on clk_qtr.
+     - bench run ``orders``
+   * - R5
+     - A div_sync that reloads the counter in mid-traffic gives both divided
+       clocks a 1 ns period; a held div_sync stalls or frees the gates.
+     - serious
+     - div_sync is taken on its rising edge; a phase change holds the phase at
+       3 for four cycles, so periods only stretch; the running phase and a
+       held level change nothing.
+     - bench run ``div_sync`` (div_phase against the model cycle for cycle)
+   * - R6
+     - An APB write to a user entry read at t and written at t+3 undoes an
+       estimator update at t+1 or t+2.
+     - serious
+     - APB table writes are read-merge-write operations in the estimator's
+       queue, in order with the updates.
+     - bench run ``apb_tables``
+   * - R7
+     - core_rst_n in mid-symbol: pre-reset words are sent as data, blends
+       start from stale estimates, a block is cut with no llr_last.
+     - serious
+     - After reset every channel is disarmed and restarts at a frame's first
+       symbol (plain writes); the reorder reads only words written since
+       arming; a block cut by re-arming is closed by an error beat.
+     - bench runs ``core_reset``, ``arming``
+   * - R8
+     - A divider gate in series with a leaf buffer puts 50 to 70 ps at SS
+       between a divided leaf and a core leaf, against an 80 ps budget.
+     - serious
+     - Each divider gate is a leaf driver hung from the core tap; no gate in
+       series with a divider gate (divided registers are never clock gated).
+     - clock report from the routed database at SS and FF (not yet run)
+   * - R9
+     - A buffered M5 trunk puts the east end near 420 ps of insertion.
+     - serious
+     - M7 trunk at double width and spacing with LVT buffers about every
+       200 um and M6 taps; the specification budgets 315 ps.
+     - clock tree trial and routed clock report (not yet run)
+   * - R10
+     - Turned R90 the estimate table's pins face the south core edge, and in
+       any quarter turn its M4 supply stripes run parallel to M5.
+     - minor
+     - Superseded by C5: the table stands upright.
+     - floorplan check (macro orientation)
+   * - R11
+     - About 258 LLR port registers on one leaf give 73 to 85 ps of clock
+       slew against the 60 ps limit.
+     - minor
+     - Three or four leaves of equal length from one tap.
+     - sign-off clocks check (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - After a core reset the frame count starts at a chance symbol and no
+       register can move it, so grants that change at the headend's frame
+       boundaries are applied three symbols late.
+     - serious
+     - A channel discards input until firmware arms it through the ARM
+       register; the next subcarrier 0 starts a frame. Arming again realigns
+       the count at any time.
+     - bench run ``arming``
+   * - C2
+     - Order and scale have one live copy per user, so an order change at a
+       frame boundary must land in a 78 ns gap that llr_ready stalls move by
+       up to 20 us.
+     - serious
+     - Each user entry holds sets A and B; ORDER_SELECT names the set, and its
+       bit is copied into each minislot's entry at the frame's first symbol.
+     - bench run ``map_rewrite``
+   * - C3
+     - An overrun between two blocks sends no error beat, and the next user's
+       partial block leaves as if complete.
+     - serious
+     - An error beat follows every loss, open block or not, carrying the
+       symbol count and minislot at which output resumes.
+     - bench run ``overflow``
+   * - C4
+     - The synchronizer's output falls asynchronously but feeds synchronous
+       reset logic, so a reset near a clk_half edge can write a wrong SRAM
+       entry that survives the reset.
+     - serious
+     - core_rst_n passes a plain two-stage synchronizer for assertion and
+       release; each divided domain takes a registered reset on its own
+       clock; the minimum reset length is 16 core cycles.
+     - bench run ``core_reset``; sign-off crossings check
+   * - C5
+     - ASAP7 is a FinFET process, so the estimate table cannot be turned a
+       quarter, and upright it does not fit a 138 um core.
+     - serious
+     - The table stands upright (R0 or MY only for every macro) and the core
+       is at least 172 um tall at 4:1. No 2048x39 macro of another aspect is
+       in the kit, so the 52% starting utilization is not reached; the miss is
+       listed with its figure.
+     - floorplan check (orientation, outline); run record of the first
+       placement
+
+Found while specifying
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan forwards a blend result to the next update of the same entry.
+       With one operation per two clk_half cycles and the write-back in the
+       cycle after the read, the next read always follows the write, so a
+       bypass mux would never select and would leave untestable logic.
+     - minor
+     - No bypass; the fixed slot schedule is the forwarding. Stated in the
+       specification (Operation queue and table port schedule).
+     - bench run ``apb_tables`` (back-to-back updates of one user)
+   * - S2
+     - A two-beat ping-pong with credits stalls the reorder: with about 24
+       cycles from the read mux to the packer, a minislot cannot be issued
+       until the previous one's beats have left, about 20 cycles a minislot
+       against the 9.77 needed.
+     - serious
+     - An 8-beat queue on clk_core with two-beat credits, read by the clk_qtr
+       output stage.
+     - bench run ``workload`` (throughput figure)
+   * - S3
+     - The user entry's set select cannot be copied into the estimate entry
+       at a first symbol, because the estimate write-back comes before the
+       user read in the port schedule.
+     - minor
+     - The select bits live in the ORDER_SELECT registers, read by the pilot
+       front end with the map code.
+     - bench run ``map_rewrite``
+   * - S4
+     - With div_phase a plain counter, a bench or an integrator cannot tell a
+       suppressed clk_qtr edge from a real one during an alignment.
+     - minor
+     - The phase holds at 3 through the alignment and reads 0 in reset, so
+       div_phase names every divided edge exactly.
+     - bench run ``div_sync``
+   * - S5
+     - A record that waits for queue space delays its word, and a word whose
+       lookup overtakes its record reads a stale estimate.
+     - serious
+     - Lookups and APB operations enter the queue only with 9 or more of 16
+       entries free, so a record always enters in the cycle its word is
+       written (at most eight records in 64 cycles, one operation drained in
+       four).
+     - bench run ``workload``
+   * - S6
+     - The probe symbol count (up to 8) does not fit the 3-bit count field
+       beside a done flag.
+     - minor
+     - A probe entry counts the symbols still to accumulate, from
+       ``2^n - 1`` down to 0.
+     - bench run ``ranging``

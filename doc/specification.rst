@@ -1,0 +1,612 @@
+Attock-USRX specification
+=========================
+
+Attock-USRX is the upstream burst receiver of a cable headend. It takes the
+FFT bank's output for eight 2K-mode OFDMA channels, estimates each user's
+channel from the pilots, equalizes every data subcarrier, gathers each user's
+minislots and sends max-log LLRs to the LDPC decoder cluster. The FFT bank
+delivers one subcarrier per core cycle, time-interleaved over the channels at
+102.4 Msps each (819.2 M subcarriers/s in all), and the block keeps up with
+that rate indefinitely. Data is reassembled per OFDMA symbol, not per frame, as
+in "Digital Baseband SoC for Mobile WiMAX Terminal Equipment" (section 3.3), so
+each channel needs one symbol of buffering and no frame memory.
+
+The block is hardened as one flat level, ``usrx``. Ports, registers and every
+ordering rule seen from outside are given in the interface document
+(Attock-USRX interface). This document gives the arithmetic, the clocking, the
+units and the physical plan.
+
+Sizes and rates
+---------------
+
+A symbol has 2048 subcarriers. Eight consecutive subcarriers form a minislot,
+so a symbol has 256 minislots, and a minislot is one 256-bit word of the
+channel's symbol buffer. Subcarrier ``k`` lies in minislot ``k >> 3`` at
+position ``p = k & 7``. Positions 0 and 4 carry pilots, the other six carry
+data.
+
+.. list-table:: Rates at the full load
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Subcarriers in
+     - 819.2 M/s
+     - 8 channels x 102.4 Msps
+   * - Core cycles per subcarrier of one channel
+     - 9.77
+     - 1000 / 102.4
+   * - Core cycles per minislot of one channel
+     - 78.1
+     - 8 x 9.77
+   * - Minislots completed, all channels
+     - 102.4 M/s (one per 9.77 cycles)
+     - 819.2 / 8
+   * - Symbol time
+     - 20.0 us
+     - 2048 / 102.4 Msps
+   * - Table operations needed
+     - 204.8 M/s
+     - one update and one lookup per minislot
+   * - Table operations possible
+     - 250 M/s
+     - one operation per two clk_half cycles
+   * - LLR beats needed
+     - 204.8 M/s
+     - two beats per minislot
+   * - LLR beats possible
+     - 250 M/s
+     - one beat per clk_qtr cycle
+   * - Equalizer occupancy
+     - 8 of 9.77 cycles
+     - eight subcarriers enter per minislot, pilots dropped inside
+
+The table port and the LLR bus are both loaded to 82%. Bursts are absorbed by
+the operation queue (16 entries) and the LLR beat queue (8 entries), whose
+sizes are derived under Units.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Registers
+   * - clk_core
+     - 1.0 ns
+     - port, chip PLL
+     - input stage, symbol buffers, maps, pilot front end, operation queue
+       write side, reorder, equalizer, demapper, LLR packer, register file
+   * - clk_half
+     - 2.0 ns
+     - divider gates on clk_core
+     - pilot estimator, ranging engine, both tables, operation queue read side
+   * - clk_qtr
+     - 4.0 ns
+     - divider gate on clk_core
+     - LLR output stage and the LLR port registers
+   * - pclk
+     - 10.0 ns
+     - port, APB
+     - APB protocol side only
+
+The divided clocks are made by clock gating. A divider gate is an ICG cell
+(``ICGx*_ASAP7_75t_R`` behind the ``usrx_clock_gate`` wrapper) on clk_core
+whose enable passes one core pulse in two (clk_half) or in four (clk_qtr). A
+divided clock is therefore a branch of the clk_core tree: its rising edges are
+clk_core rising edges and its high time is 0.5 ns. Crossings between clk_core
+and a divided clock are ordinary synchronous paths, timed by STA with the
+generated clocks, and need no synchronizer. They are one core period long in
+the worst alignment, so every such crossing leaves a register and enters a
+register.
+
+The divider gates are leaf drivers. The RTL has one gate for each group of
+divided registers (``u_half_gate_estimator``, ``u_half_gate_estimate_table``,
+``u_half_gate_user_table``, ``u_qtr_gate_output`` inside ``u_clocking``), and
+the clock tree script hangs each of them from the clk_core tap of its region.
+No clock gate is ever put in series with a divider gate: registers with an
+enable in a divided domain are not clock gated.
+
+In shift mode ``test_mode`` is 1. It drives the SE pin of every divider gate,
+so the gates pass every core pulse and all three core-family clocks equal
+clk_core. ``scan_en`` drives the SE pin of every functional clock gate.
+
+Divider phase
+~~~~~~~~~~~~~
+
+The phase ``ph(u)`` of core cycle ``u`` is a number from 0 to 3. Cycle ``u``
+starts with a clk_half edge when ``ph(u)`` is 0 or 2 and with a clk_qtr edge
+when ``ph(u)`` is 0. Normally ``ph(u+1) = (ph(u) + 1) mod 4``. The ``div_phase`` port shows ``ph(u)`` during
+cycle ``u``.
+
+We number core cycles by the rising edge that starts them. The clocking unit
+samples ``div_sync`` at every edge. A rise of ``div_sync`` first sampled at edge
+``t`` (sampled 1 at ``t``, 0 at ``t-1``) makes cycle ``t+8`` a phase-0 cycle.
+If the running phase already gives ``ph(t+4) = 0``, nothing changes. Otherwise
+the phase holds at 3 in cycles ``t+4`` to ``t+7``, so neither divided clock has
+an edge there, and ``ph(t+8) = 0``. Cycles up to ``t+3`` keep the running
+phase. Every divided period is therefore at least its nominal length, a
+``div_sync`` held high counts once, and a rise that asks for the running phase
+changes nothing. A second rise starts a new alignment from its own edge.
+
+The rule that cycle ``u`` starts with a clk_half edge exactly when ``ph(u)`` is
+0 or 2, and with a clk_qtr edge exactly when ``ph(u)`` is 0, holds in every
+cycle, so ``div_phase`` tells the LLR bus's clock edges at the boundary.
+
+During reset the divided clocks pulse on every core edge, so that their
+registers see the synchronous reset, and ``div_phase`` is 0. With ``t0`` the
+edge at which ``core_rst_n`` is first sampled high, they pulse through cycle
+``t0+4``, which is also the first phase-0 cycle of normal running, so
+``ph(t0+5) = 1``. The ``div_sync`` sample register is cleared by reset, so a
+``div_sync`` held high across reset counts as one rise, first sampled at
+``t0+2``. When ``core_rst_n`` is sampled low at ``t1``, the divided clocks
+pulse on every edge, with ``div_phase`` 0, from cycle ``t1+5`` at the latest;
+cycles ``t1+1`` to ``t1+4`` keep the rule above.
+
+The divider is built from a two-bit counter ``count`` that runs three cycles
+ahead of the gates (``count`` in cycle ``u`` equals ``ph(u+3)``), a decode
+register and an enable register for each gate, so that every enable passes the
+same two registers. ``div_phase`` is ``count`` delayed by three registers, and
+reads 0 in the cycles that reset forces.
+
+Resets
+------
+
+``core_rst_n`` passes through a plain two-stage synchronizer on clk_core
+(``usrx_synchronizer``) for both assertion and release, so every reset in the
+core family is synchronous and is released at a known edge. The synchronized
+reset is registered once more into each divided domain on that domain's own
+clock. ``core_rst_n`` must stay low for at least 16 core cycles. No register
+in the core family has an asynchronous reset, because no ASAP7 scan flop has
+one.
+
+``presetn`` resets the APB protocol side through its own two-stage synchronizer
+on pclk, for assertion and release alike. It must stay low for at least 4 pclk
+cycles.
+
+The map registers, the symbol buffers and both tables are not cleared by
+reset. Firmware writes every map word and every user entry that a channel will
+use before it arms that channel. The interface document states what each reset
+alone does at the ports.
+
+Arithmetic
+----------
+
+All arithmetic is on exact integers. ``a >>> n`` is an arithmetic shift right,
+which rounds towards minus infinity. ``sat_w(x)`` clamps ``x`` to the range of a
+``w``-bit two's complement number, and ``usat16(x)`` clamps to 0..65535.
+Register fields hold exactly the widths given, and intermediate results are
+kept without loss, so the RTL sizes its datapath for the full range of every
+field, including values written over APB.
+
+Pilot front end
+~~~~~~~~~~~~~~~
+
+The known pilot value of subcarrier ``k`` is -1 when the parity of
+``k & 0x5A3`` is 1, and +1 otherwise. The least-squares estimate of a pilot is
+the received value with that sign removed: ``h = Y`` for +1, ``h = -Y`` for -1
+(17 bits, since -(-32768) needs one more bit). With ``h0`` and ``h4`` the
+estimates at positions 0 and 4 of a minislot:
+
+.. code-block:: text
+
+   meas_i  = (h0_i + h4_i) >>> 5        13 bits, within -2048..2048
+   meas_q  = (h0_q + h4_q) >>> 5
+   slope_i = (h4_i - h0_i) >>> 5        change over four subcarriers
+   slope_q = (h4_q - h0_q) >>> 5
+
+``meas`` is the channel at position 2 in the units of the tables (the received
+value divided by 16), and ``slope`` is the change of the channel across four
+subcarriers, which a timing offset produces.
+
+Estimate table entry
+~~~~~~~~~~~~~~~~~~~~
+
+One 39-bit entry per channel and minislot, at address ``channel * 256 +
+minislot``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 12:0
+     - est_i
+     - channel estimate, signed
+   * - 25:13
+     - est_q
+     - channel estimate, signed
+   * - 28:26
+     - count
+     - user entry: symbols blended this frame, saturating at 7; probe entry:
+       probe symbols still to accumulate
+   * - 29
+     - last
+     - this minislot ends its user's run in the symbol
+   * - 30
+     - select
+     - which modulation set of the user applies this frame
+   * - 38:31
+     - code
+     - the frame's map code: a user 0 to 253, 254 probe, 255 unused
+
+Per-user table entry
+~~~~~~~~~~~~~~~~~~~~
+
+One 128-bit entry per user, at address ``user``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 12:0
+     - slope_i
+     - timing slope, signed, blended
+   * - 25:13
+     - slope_q
+     - timing slope, signed, blended
+   * - 41:26
+     - frequency
+     - frequency offset, signed, blended; a rotation of ``frequency / 2^14``
+       radians
+   * - 57:42
+     - power
+     - pilot power, unsigned, blended
+   * - 73:58
+     - noise
+     - error power, unsigned, blended; firmware takes the SNR as power / noise
+   * - 77:74
+     - order_a
+     - bits per subcarrier of set A, 1 to 12
+   * - 85:78
+     - scale_a
+     - LLR scale of set A, unsigned
+   * - 89:86
+     - order_b
+     - bits per subcarrier of set B
+   * - 97:90
+     - scale_b
+     - LLR scale of set B
+   * - 127:98
+     - spare
+     - kept as written
+
+Estimator update
+~~~~~~~~~~~~~~~~
+
+Each minislot gives one record: channel, minislot, ``meas``, ``slope``, and a
+``first`` flag for the frame's first symbol, which also carries the minislot's
+code, its ``last`` bit and the user's set select. The update reads the estimate
+entry ``E`` and, for a user, the user entry ``U``. ``a`` is the ``est_shift``
+setting, ``b`` the ``user_shift`` setting and ``n`` the ``probe_log2`` setting.
+The code that applies is the record's code at a first symbol and ``E.code``
+otherwise.
+
+User code, first symbol (a plain write, as after reset):
+
+.. code-block:: text
+
+   E.est = meas;  E.count = 1;  E.code, E.last, E.select from the record
+
+User code, later symbols:
+
+.. code-block:: text
+
+   E.est   = E.est + ((meas - E.est) >>> a)          for i and q alike
+   E.count = min(E.count + 1, 7)
+
+The user entry is updated in the same operation. ``est_old`` is the estimate
+read before this update.
+
+.. code-block:: text
+
+   U.slope = U.slope + ((slope - U.slope) >>> b)
+   U.power = U.power + ((usat16((meas_i^2 + meas_q^2) >>> 9) - U.power) >>> b)
+   not at a first symbol:
+     err   = meas - est_old
+     U.noise = U.noise + ((usat16((err_i^2 + err_q^2) >>> 9) - U.noise) >>> b)
+     f     = sat16((meas_q * est_old_i - meas_i * est_old_q) >>> 10)
+     U.frequency = U.frequency + ((f - U.frequency) >>> b)
+
+Unused code: the entry keeps its estimate. At a first symbol only its code,
+last and select fields are written.
+
+Probe code (the ranging engine): ranging starts at a first symbol whose
+previous ``E.code`` was not probe, with ``E.est = meas >>> n`` and
+``E.count = 2^n - 1``. At every later probe symbol, while ``E.count`` is not
+zero, ``E.est = E.est + (meas >>> n)`` and ``E.count`` falls by one. When
+``E.count`` is zero the result stands, across frames, until the map gives the
+minislot to a user or firmware writes the entry. A first symbol whose previous
+code was already probe goes on as a later symbol does. ``n`` is 0 to 3, so 1,
+2, 4 or 8 probe symbols are averaged. The user table is not touched.
+
+Equalizer
+~~~~~~~~~
+
+A data subcarrier at position ``p`` of a minislot with estimate ``E`` and user
+entry ``U``, received as ``y``, with ``d = p - 2``:
+
+.. code-block:: text
+
+   Hp   = E.est + ((U.slope * d) >>> 2)               interpolation
+   Hr_i = sat14(Hp_i - ((Hp_q * U.frequency) >>> 14))  rotation
+   Hr_q = sat14(Hp_q + ((Hp_i * U.frequency) >>> 14))
+   z_i  = y_i * Hr_i + y_q * Hr_q                      y times conj(Hr)
+   z_q  = y_q * Hr_i - y_i * Hr_q
+   P    = Hr_i^2 + Hr_q^2
+
+Demapper
+~~~~~~~~
+
+The demapper takes ``z`` and ``P`` with the order ``m`` (bits per subcarrier)
+and scale ``g`` of the set that the minislot's select bit names. ``m`` is
+clamped to 1..12. The I axis carries ``ceil(m/2)`` bits and the Q axis
+``floor(m/2)``; each axis is a Gray-coded PAM whose levels, in units of the
+pilot, are the odd multiples of ``2^-k`` for ``k`` bits. BPSK is the I axis
+with one bit.
+
+.. code-block:: text
+
+   v_I = (z_i * g) >>> 20
+   v_Q = (z_q * g) >>> 20
+   T   = (P * g) >>> 16
+   L[0] = v;   L[j] = (T >>> j) - |L[j-1]|   for 1 <= j < k
+   LLR slot s (s < m): axis s & 1 (0 is I), level s >> 1, value clamp(L, -15, 15)
+   LLR slot s (s >= m): 0
+
+This is the max-log LLR scaled by ``g |H|^2``: in ``z`` units a level of
+``2^-j`` lies at ``16 P 2^-j``. A subcarrier's twelve slots form a 60-bit lane,
+slot ``s`` at bits ``5s+4 .. 5s``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (module)
+     - Clock
+     - Job
+   * - ``usrx_clocking``
+     - clk_core
+     - divide counter, div_sync alignment, enable pipelines, divider gates,
+       reset synchronizers
+   * - ``usrx_input_stage``
+     - clk_core
+     - FFT port registers, fan-out pipeline along the north row, one
+       ``usrx_channel_gather`` per channel
+   * - ``usrx_channel_gather``
+     - clk_core
+     - arming, symbol and frame count, packing eight subcarriers into a word,
+       the writer position, the symbol buffer write, and the pilot front end
+   * - ``usrx_pilot_front_end``
+     - clk_core
+     - LS estimates, ``meas`` and ``slope``, map reads at a first symbol, the
+       record
+   * - ``usrx_symbol_buffer``
+     - clk_core
+     - wrapper of one ``fakeram7_256x256`` with the writer's priority over the
+       reorder's read
+   * - ``usrx_map_registers``
+     - clk_core
+     - 8 x 256 codes in clock-gated flip-flops, one gate per 32-bit word, a
+       read port per channel and one for APB
+   * - ``usrx_table_unit``
+     - both
+     - operation arbiter and queue, pilot estimator, ranging engine, both
+       tables, lookup result queue
+   * - ``usrx_reorder``
+     - clk_core
+     - follows each channel's writer, issues lookups, reads words through the
+       8-way read mux, detects overwrites, sends error descriptors
+   * - ``usrx_equalizer``
+     - clk_core
+     - serializes a word, drops pilots, interpolation, rotation, ``z`` and
+       ``P``
+   * - ``usrx_demapper``
+     - clk_core
+     - scaling and the max-log recursion
+   * - ``usrx_llr_packer``
+     - clk_core
+     - lanes into beats, the LLR beat queue and its credits
+   * - ``usrx_llr_output``
+     - clk_qtr
+     - skid buffer and port registers of the LLR bus
+   * - ``usrx_apb_slave``
+     - pclk
+     - APB protocol and the request/acknowledge crossing
+   * - ``usrx_register_file``
+     - clk_core
+     - control and status registers, map and table access windows
+
+Input and writer
+~~~~~~~~~~~~~~~~
+
+The FFT port registers sit at the north edge, and a two-stage pipeline carries
+the subcarrier east along the row of symbol buffers. Each gather takes the
+subcarriers of its channel. An unarmed channel ignores its input. Once armed,
+it waits for subcarrier 0, which starts a symbol that is a frame's first
+(symbol count 0, symbol index in frame 0). Every later subcarrier 0 starts the
+next symbol, and the symbol index wraps after ``K`` symbols. The subcarrier at
+position 7 completes the word, which is written to the buffer at address
+``k >> 3`` in the same cycle as its record enters the operation queue.
+
+The writer position ``W`` of a channel is the number of words written since
+arming, kept as a 24-bit value whose top 16 bits are the symbol count and low
+8 bits the minislot. A word at position ``R`` is written when ``R < W`` and is
+intact while ``W - R <= 256``. The FFT bank delivers each channel's subcarriers
+in order, at most one every eight core cycles, so a channel completes at most
+one word in 64 cycles.
+
+At a first symbol the front end reads the codes of minislots ``m`` and ``m+1``
+from the map registers and sets ``last`` when ``m`` is 255 or the two codes
+differ. A map word has therefore been read once the first symbol has passed the
+last of its four minislots, and the word after it is read no earlier than
+that.
+
+Operation queue and table port schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All table work is one stream of operations: records, lookups from the reorder,
+and APB reads and writes of either table. The arbiter on clk_core puts at most
+one operation per cycle into a 16-entry queue, records first. A lookup or an
+APB operation enters only while 9 or more entries are free. Records arrive at
+most one per cycle (one subcarrier per cycle enters the block) and at most
+eight in any 64 cycles, and the queue drains one operation per four core
+cycles, so a record always finds room and is never delayed.
+
+The pilot estimator takes one operation per two clk_half cycles, a frame of
+slots 0 and 1, from the head of the queue. Each table has one port.
+
+.. list-table:: Port schedule of one operation started in slot 0 of frame k
+   :header-rows: 1
+
+   * - clk_half cycle
+     - Estimate table port
+     - User table port
+     - Work
+   * - 2k (slot 0)
+     - read entry
+     - write-back of the previous operation
+     - operation taken from the queue
+   * - 2k+1 (slot 1)
+     - write-back (update operations only)
+     - read the user named by the code
+     - estimate blend from the read data; products for power, noise and
+       frequency registered
+   * - 2k+2 (next slot 0)
+     - next operation's read
+     - write-back
+     - user blend from the read data; lookup or APB result sent
+
+Every update writes back in the cycle after its read, and the next read of the
+same table is at least one cycle after that write, so an operation always reads
+what the previous one wrote. Back-to-back updates of one user or one entry
+therefore need no bypass, and none is built: the write-back itself forwards the
+result to the next operation. This holds by construction, because the slot
+counter allows a read only in slot 0 of the estimate table and slot 1 of the
+user table, and a write only in the other slot.
+
+Lookups return, in order, through a 4-entry queue to the reorder: the code,
+last bit, estimate, the user's slope and frequency, and the order and scale of
+the set that the entry's select bit names.
+
+Reorder and overwrite
+~~~~~~~~~~~~~~~~~~~~~
+
+The reorder keeps a read position ``R`` per channel, from 0 at arming. A
+channel is ready when ``R < W``. The reorder takes ready channels in
+round-robin order and issues a lookup of ``(channel, R mod 256)``, with at most
+four lookups in flight. Because a record enters the queue in the same cycle as
+its word is written, the lookup always follows the record of its minislot.
+
+When the result returns, a minislot whose code is not a user is skipped. For a
+user minislot the word is read from the channel's buffer, where the writer has
+priority, and the word passes the 8-way read mux in two register stages. The
+word is intact if ``W - R <= 256`` in the cycle the read is granted. If it is
+not, the data is lost: the reorder moves ``R`` to ``W``, drops the channel's
+results still in flight, and sends one error descriptor, which becomes an
+``llr_error`` beat carrying the position where output resumes. The same holds
+when a channel is found with ``W - R > 256`` at issue.
+
+Blocks: each channel has an open flag and the open block's user. A minislot is
+the first of a block when no block is open, and closes the block when its last
+bit is set. An error descriptor closes an open block, or forms a one-beat block
+of its own when none is open.
+
+LLR beats and credits
+~~~~~~~~~~~~~~~~~~~~~
+
+A user minislot gives two beats: lanes from positions 1, 2, 3 and 5, then 6 and
+7. The packer keeps an 8-beat queue, read by the clk_qtr output stage. The
+reorder hands a minislot to the equalizer only when the packer grants a credit
+of two beats, and a credit is returned when a beat leaves the queue. With a
+pipeline of about 24 core cycles from the read mux to the packer, at most three
+minislots are in flight at full rate, so eight beats keep the equalizer busy
+while the output drains one beat per clk_qtr cycle. When ``llr_ready`` is low
+the queue fills, credits run out and the reorder stops; the writers go on, and
+the slack before a word is overwritten is one symbol (20 us) less the reorder's
+lag of about two minislots (160 ns).
+
+Physical plan
+-------------
+
+Outline
+~~~~~~~
+
+The outline is 4:1 with the long edges north (FFT bank) and south (LDPC
+decoders). The estimate table, 20.33 um wide and 166.6 um tall, stands upright
+in the south band at R0 or MY. ASAP7 is a FinFET process, in which every
+device runs in one direction, so no macro is turned a quarter. The core is
+therefore at least 172 um tall (the table, its 2 um halos and a row pitch of
+margin), and 4:1 then gives about 690 x 172 um. The first synthesis gives the
+standard cell area, and the utilization that this outline yields is recorded in
+the run records against the 52% target.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The eight symbol buffers stand in channel order along the north edge, in pairs
+whose pin edges face a 20 um channel that holds their gather registers and the
+first read-mux stage. The per-user table stands in the north row beside the
+estimator. The estimate table stands in the south band near the middle, with
+its pin edge towards the estimator. The west end (about 90 um) holds the clock
+entry, the clocking unit, the APB slave and the test pins, with the map
+registers just east of it under the input fan-out. The reorder's read-mux
+pipeline, the equalizer, the demapper and the LLR output stage run east along
+the south band, with the LLR pins on the south edge next to the output stage.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7. M8 and M9 carry the power mesh, fed at the block
+pins on M9, with followpins on M1 and M2 and the straps and via stacks that
+reach them. Each macro's M4 supply pins are joined by a macro grid of M5
+straps. Static IR drop is held to 2.5% per rail at the workload's power, with
+the SRAMs counted at 3 mW per symbol buffer, 2 mW for the estimate table and
+1.5 mW for the user table (estimates).
+
+Clock tree
+~~~~~~~~~~
+
+clk_core enters on the west edge and runs as a trunk along the middle of the
+strip on M7 at double width and spacing, driven by LVT clock buffers about
+every 200 um, with regional taps on M6 about every 70 um. In each region the
+clk_core leaves hang from the tap, and where a region holds divided registers,
+that region's divider gates hang from the same tap in place of leaf buffers.
+Every crossing between clk_core and a divided clock lies inside one region.
+The SRAM clock pins are taken off the tree builder's macro tree and hung on the
+register tree.
+
+.. list-table:: Insertion budget at SS, east end
+   :header-rows: 1
+
+   * - Segment
+     - Delay
+   * - Port to trunk driver
+     - 40 ps
+   * - M7 trunk, 550 um at about 30 ps per 100 um, with two repeaters
+     - 165 ps
+   * - Tap on M6
+     - 40 ps
+   * - Leaf buffer or divider gate, and leaf wire
+     - 70 ps
+   * - Total
+     - 315 ps, against 350 ps on clk_core and 420 ps on the divided clocks
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Full scan. Flip-flops are swapped for SDFH by a database script after the
+floorplan and stitched by location after global placement into 20 chains: chain
+0 holds the pclk flops, chains 1 to 19 the core-family flops, about 1,200 each.
+No chain ends on a synchronizer's first stage. Functional clock gates are
+inferred by synthesis on clk_core registers where an enable covers eight or more
+bits, with ``scan_en`` on their SE pins.
