@@ -1,0 +1,164 @@
+// Divider and reset control for the clk_core family. The two-bit count runs
+// three cycles ahead of the divider gates, so every gate enable can pass one
+// decode register and one enable register and still open for the right core
+// edge. A div_sync rise loads the count, and when that moves the phase we keep
+// both dividers closed for four cycles, so no divided period gets shorter.
+module usrx_clocking (
+  input clk_core,
+  input core_rst_n,
+  input div_sync,
+  input test_mode,
+  output [1:0] div_phase,
+  output core_reset,
+  output clk_half_estimator,
+  output clk_half_estimate_table,
+  output clk_half_user_table,
+  output clk_qtr_output,
+  output reg half_reset,
+  output reg qtr_reset
+);
+
+  wire core_rst_n_synchronized;
+  wire sync_rise;
+  wire [1:0] count_next;
+  wire phase_change;
+
+  reg sync_sample;
+  reg sync_previous;
+  reg [1:0] count;
+  reg suppress;
+  reg [1:0] phase_first;
+  reg [1:0] phase_second;
+  reg [1:0] phase_last;
+  reg half_decode_estimator;
+  reg half_decode_estimate_table;
+  reg half_decode_user_table;
+  reg qtr_decode_output;
+  reg half_enable_estimator;
+  reg half_enable_estimate_table;
+  reg half_enable_user_table;
+  reg qtr_enable_output;
+
+  // core reset
+  usrx_synchronizer u_reset_synchronizer (
+    .clock(clk_core),
+    .data_in(core_rst_n),
+    .data_out(core_rst_n_synchronized)
+  );
+
+  assign core_reset = ~core_rst_n_synchronized;
+
+  // div_sync rise
+  always @(posedge clk_core) begin
+    if (core_reset) begin
+      sync_sample <= 1'b0;
+    end else begin
+      sync_sample <= div_sync;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    sync_previous <= sync_sample;
+  end
+
+  assign sync_rise = sync_sample & ~sync_previous;
+
+  // phase count, three cycles ahead
+  assign count_next = count + 2'd1;
+  assign phase_change = sync_rise & (count_next != 2'd0);
+
+  always @(posedge clk_core) begin
+    if (core_reset) begin
+      count <= 2'd0;
+    end else if (sync_rise) begin
+      count <= 2'd0;
+    end else begin
+      count <= count_next;
+    end
+  end
+
+  // The window closes when the count next wraps to 0, which is four cycles
+  // after a jump and also ends a window that a same-phase rise falls into.
+  always @(posedge clk_core) begin
+    if (core_reset) begin
+      suppress <= 1'b0;
+    end else if (phase_change) begin
+      suppress <= 1'b1;
+    end else if (count_next == 2'd0) begin
+      suppress <= 1'b0;
+    end
+  end
+
+  // div_phase
+  // The phase reads 3 through a hold window and 0 in the cycles that reset
+  // forces, so it names every divided edge at the boundary.
+  always @(posedge clk_core) begin
+    phase_first <= (core_reset | suppress) ? 2'd3 : count;
+    phase_second <= core_reset ? 2'd0 : phase_first;
+    phase_last <= phase_second;
+  end
+
+  assign div_phase = phase_last;
+
+  // gate decode
+  // Reset forces every gate open at the enable register, one register later
+  // than the decode, so the forced pulses end two edges after the release and
+  // the first divided period after reset is a full one. The keep attribute stops
+  // synthesis from merging the identical half registers, because each gate
+  // needs its own pair placed beside it.
+  (* keep *)
+  always @(posedge clk_core) begin
+    half_decode_estimator <= ~count[0] & ~suppress & ~core_reset;
+    half_decode_estimate_table <= ~count[0] & ~suppress & ~core_reset;
+    half_decode_user_table <= ~count[0] & ~suppress & ~core_reset;
+    qtr_decode_output <= (count == 2'd0) & ~suppress & ~core_reset;
+  end
+
+  // gate enables
+  (* keep *)
+  always @(posedge clk_core) begin
+    half_enable_estimator <= half_decode_estimator | core_reset;
+    half_enable_estimate_table <= half_decode_estimate_table | core_reset;
+    half_enable_user_table <= half_decode_user_table | core_reset;
+    qtr_enable_output <= qtr_decode_output | core_reset;
+  end
+
+  // divider gates
+  usrx_clock_gate u_half_gate_estimator (
+    .clock(clk_core),
+    .enable(half_enable_estimator),
+    .test_enable(test_mode),
+    .gated_clock(clk_half_estimator)
+  );
+
+  usrx_clock_gate u_half_gate_estimate_table (
+    .clock(clk_core),
+    .enable(half_enable_estimate_table),
+    .test_enable(test_mode),
+    .gated_clock(clk_half_estimate_table)
+  );
+
+  usrx_clock_gate u_half_gate_user_table (
+    .clock(clk_core),
+    .enable(half_enable_user_table),
+    .test_enable(test_mode),
+    .gated_clock(clk_half_user_table)
+  );
+
+  usrx_clock_gate u_qtr_gate_output (
+    .clock(clk_core),
+    .enable(qtr_enable_output),
+    .test_enable(test_mode),
+    .gated_clock(clk_qtr_output)
+  );
+
+  // divided resets
+  always @(posedge clk_half_estimator) begin
+    half_reset <= core_reset;
+  end
+
+  always @(posedge clk_qtr_output) begin
+    qtr_reset <= core_reset;
+  end
+
+endmodule

@@ -1,0 +1,472 @@
+// The equalizer holds one minislot and sends its six data subcarriers (positions 1, 2, 3,
+// 5, 6 and 7) down a six-stage pipeline, one per cycle, so the pilots never enter it.
+// Each subcarrier gets its own channel Hp from the estimate and slope, rotated by the
+// frequency offset, and leaves as z = y conj(Hr) with P = |Hr|^2 for the demapper.
+// An error descriptor takes one cycle and travels as a token, in order with the lanes.
+module usrx_equalizer (
+    input             clock,
+    input             reset,
+    input             minislot_valid,
+    output            minislot_ready,
+    input      [399:0] minislot_data,
+    input             credit_grant,
+    output            minislot_accept,
+    output            descriptor_error,
+    output     [7:0]  descriptor_user,
+    output     [2:0]  descriptor_channel,
+    output            descriptor_first,
+    output            descriptor_last,
+    output     [23:0] descriptor_resume,
+    output reg        equalized_valid,
+    output reg        equalized_error,
+    output reg [2:0]  equalized_index,
+    output reg [3:0]  equalized_order,
+    output reg [7:0]  equalized_scale,
+    output reg [30:0] equalized_z_i,
+    output reg [30:0] equalized_z_q,
+    output reg [27:0] equalized_power
+);
+
+    // minislot hand-over
+    reg busy;
+    reg held_error;
+    reg [2:0] index;
+    wire final_cycle = held_error | (index == 3'd5);
+
+    assign minislot_ready = credit_grant & (~busy | final_cycle);
+    assign minislot_accept = minislot_valid & minislot_ready;
+
+    assign descriptor_error = minislot_data[349];
+    assign descriptor_user = minislot_data[343:336];
+    assign descriptor_channel = minislot_data[346:344];
+    assign descriptor_first = minislot_data[347];
+    assign descriptor_last = minislot_data[348];
+    assign descriptor_resume = minislot_data[373:350];
+
+    always @(posedge clock) begin
+        if (reset) begin
+            busy <= 1'b0;
+            held_error <= 1'b0;
+            index <= 3'd0;
+        end else if (minislot_accept) begin
+            busy <= 1'b1;
+            held_error <= descriptor_error;
+            index <= 3'd0;
+        end else if (busy) begin
+            busy <= ~final_cycle;
+            index <= index + 3'd1;
+        end
+    end
+
+    reg [191:0] word;
+    reg [12:0] estimate_i;
+    reg [12:0] estimate_q;
+    reg [12:0] slope_i;
+    reg [12:0] slope_q;
+    reg [15:0] frequency;
+    reg [3:0] order;
+    reg [7:0] scale;
+
+    always @(posedge clock) begin
+        if (minislot_accept) begin
+            word <= {minislot_data[255:160], minislot_data[127:32]};
+            estimate_i <= minislot_data[268:256];
+            estimate_q <= minislot_data[281:269];
+            slope_i <= minislot_data[294:282];
+            slope_q <= minislot_data[307:295];
+            frequency <= minislot_data[323:308];
+            order <= minislot_data[327:324];
+            scale <= minislot_data[335:328];
+        end
+    end
+
+    // stage 1: serialize, U.slope * d >>> 2
+    function [15:0] slope_times_distance;
+        input [12:0] slope;
+        input [2:0] position_index;
+        reg [15:0] extended;
+        begin
+            extended = {{3{slope[12]}}, slope};
+            case (position_index)
+                3'd0: slope_times_distance = -extended;
+                3'd1: slope_times_distance = 16'd0;
+                3'd2: slope_times_distance = extended;
+                3'd3: slope_times_distance = {extended[14:0], 1'b0} + extended;
+                3'd4: slope_times_distance = {extended[13:0], 2'b00};
+                default: slope_times_distance = {extended[13:0], 2'b00} + extended;
+            endcase
+        end
+    endfunction
+
+    reg [31:0] subcarrier;
+    wire [15:0] slope_times_d_i = slope_times_distance(slope_i, index);
+    wire [15:0] slope_times_d_q = slope_times_distance(slope_q, index);
+    wire [13:0] offset_i = slope_times_d_i[15:2];
+    wire [13:0] offset_q = slope_times_d_q[15:2];
+
+    always @(*) begin
+        case (index)
+            3'd0: subcarrier = word[31:0];
+            3'd1: subcarrier = word[63:32];
+            3'd2: subcarrier = word[95:64];
+            3'd3: subcarrier = word[127:96];
+            3'd4: subcarrier = word[159:128];
+            default: subcarrier = word[191:160];
+        endcase
+    end
+
+    reg stage1_valid;
+    reg stage1_error;
+    reg [2:0] stage1_index;
+    reg [31:0] stage1_y;
+    reg [13:0] stage1_offset_i;
+    reg [13:0] stage1_offset_q;
+    reg [12:0] stage1_estimate_i;
+    reg [12:0] stage1_estimate_q;
+    reg [15:0] stage1_frequency;
+    reg [3:0] stage1_order;
+    reg [7:0] stage1_scale;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            stage1_valid <= 1'b0;
+        end else begin
+            stage1_valid <= busy;
+        end
+        if (busy) begin
+            stage1_error <= held_error;
+            stage1_index <= index;
+            stage1_y <= subcarrier;
+            stage1_offset_i <= offset_i;
+            stage1_offset_q <= offset_q;
+            stage1_estimate_i <= estimate_i;
+            stage1_estimate_q <= estimate_q;
+            stage1_frequency <= frequency;
+            stage1_order <= order;
+            stage1_scale <= scale;
+        end
+    end
+
+    // stage 2: interpolation
+    reg stage2_valid;
+    reg stage2_error;
+    reg [2:0] stage2_index;
+    reg [31:0] stage2_y;
+    reg [14:0] stage2_hp_i;
+    reg [14:0] stage2_hp_q;
+    reg [15:0] stage2_frequency;
+    reg [3:0] stage2_order;
+    reg [7:0] stage2_scale;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            stage2_valid <= 1'b0;
+        end else begin
+            stage2_valid <= stage1_valid;
+        end
+        if (stage1_valid) begin
+            stage2_error <= stage1_error;
+            stage2_index <= stage1_index;
+            stage2_y <= stage1_y;
+            stage2_hp_i <= {{2{stage1_estimate_i[12]}}, stage1_estimate_i} + {stage1_offset_i[13], stage1_offset_i};
+            stage2_hp_q <= {{2{stage1_estimate_q[12]}}, stage1_estimate_q} + {stage1_offset_q[13], stage1_offset_q};
+            stage2_frequency <= stage1_frequency;
+            stage2_order <= stage1_order;
+            stage2_scale <= stage1_scale;
+        end
+    end
+
+    // stage 3: rotation products, carry-save
+    // We fold Hp_i - floor(Hp_q f / 2^14) into one tree as floor((Hp_i 2^14 - Hp_q f + 16383) / 2^14).
+    localparam ROTATION_WIDTH = 31;
+    localparam ROTATION_ROWS = 9;
+
+    wire [ROTATION_ROWS*ROTATION_WIDTH-1:0] rotation_rows_i;
+    wire [ROTATION_ROWS*ROTATION_WIDTH-1:0] rotation_rows_q;
+    wire [ROTATION_WIDTH-1:0] hp_i_scaled = {{2{stage2_hp_i[14]}}, stage2_hp_i, 14'd0};
+    wire [ROTATION_WIDTH-1:0] hp_q_scaled = {{2{stage2_hp_q[14]}}, stage2_hp_q, 14'd0};
+    wire [ROTATION_WIDTH-1:0] round_up = 31'd16383;
+
+    usrx_booth_rows #(
+        .MULTIPLICAND_WIDTH(15),
+        .MULTIPLIER_WIDTH(16),
+        .WIDTH(ROTATION_WIDTH),
+        .NEGATE(1)
+    ) u_rotation_rows_i (
+        .multiplicand(stage2_hp_q),
+        .multiplier(stage2_frequency),
+        .rows(rotation_rows_i)
+    );
+
+    usrx_booth_rows #(
+        .MULTIPLICAND_WIDTH(15),
+        .MULTIPLIER_WIDTH(16),
+        .WIDTH(ROTATION_WIDTH),
+        .NEGATE(0)
+    ) u_rotation_rows_q (
+        .multiplicand(stage2_hp_i),
+        .multiplier(stage2_frequency),
+        .rows(rotation_rows_q)
+    );
+
+    wire [ROTATION_WIDTH-1:0] rotation_sum_i;
+    wire [ROTATION_WIDTH-1:0] rotation_carry_i;
+    wire [ROTATION_WIDTH-1:0] rotation_sum_q;
+    wire [ROTATION_WIDTH-1:0] rotation_carry_q;
+
+    usrx_carry_save #(
+        .ROWS(ROTATION_ROWS + 2),
+        .WIDTH(ROTATION_WIDTH)
+    ) u_rotation_tree_i (
+        .rows({round_up, hp_i_scaled, rotation_rows_i}),
+        .sum(rotation_sum_i),
+        .carry(rotation_carry_i)
+    );
+
+    usrx_carry_save #(
+        .ROWS(ROTATION_ROWS + 1),
+        .WIDTH(ROTATION_WIDTH)
+    ) u_rotation_tree_q (
+        .rows({hp_q_scaled, rotation_rows_q}),
+        .sum(rotation_sum_q),
+        .carry(rotation_carry_q)
+    );
+
+    reg stage3_valid;
+    reg stage3_error;
+    reg [2:0] stage3_index;
+    reg [31:0] stage3_y;
+    reg [ROTATION_WIDTH-1:0] stage3_sum_i;
+    reg [ROTATION_WIDTH-1:0] stage3_carry_i;
+    reg [ROTATION_WIDTH-1:0] stage3_sum_q;
+    reg [ROTATION_WIDTH-1:0] stage3_carry_q;
+    reg [3:0] stage3_order;
+    reg [7:0] stage3_scale;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            stage3_valid <= 1'b0;
+        end else begin
+            stage3_valid <= stage2_valid;
+        end
+        if (stage2_valid) begin
+            stage3_error <= stage2_error;
+            stage3_index <= stage2_index;
+            stage3_y <= stage2_y;
+            stage3_sum_i <= rotation_sum_i;
+            stage3_carry_i <= rotation_carry_i;
+            stage3_sum_q <= rotation_sum_q;
+            stage3_carry_q <= rotation_carry_q;
+            stage3_order <= stage2_order;
+            stage3_scale <= stage2_scale;
+        end
+    end
+
+    // stage 4: rotation sum and sat14
+    function [13:0] saturate14;
+        input [16:0] value;
+        begin
+            if (value[16:13] == 4'b0000 || value[16:13] == 4'b1111)
+                saturate14 = value[13:0];
+            else
+                saturate14 = {value[16], {13{~value[16]}}};
+        end
+    endfunction
+
+    wire [ROTATION_WIDTH-1:0] rotated_i = stage3_sum_i + stage3_carry_i;
+    wire [ROTATION_WIDTH-1:0] rotated_q = stage3_sum_q + stage3_carry_q;
+
+    reg stage4_valid;
+    reg stage4_error;
+    reg [2:0] stage4_index;
+    reg [31:0] stage4_y;
+    reg [13:0] stage4_hr_i;
+    reg [13:0] stage4_hr_q;
+    reg [3:0] stage4_order;
+    reg [7:0] stage4_scale;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            stage4_valid <= 1'b0;
+        end else begin
+            stage4_valid <= stage3_valid;
+        end
+        if (stage3_valid) begin
+            stage4_error <= stage3_error;
+            stage4_index <= stage3_index;
+            stage4_y <= stage3_y;
+            stage4_hr_i <= saturate14(rotated_i[30:14]);
+            stage4_hr_q <= saturate14(rotated_q[30:14]);
+            stage4_order <= stage3_order;
+            stage4_scale <= stage3_scale;
+        end
+    end
+
+    // stage 5: z and P products, carry-save
+    localparam Z_WIDTH = 31;
+    localparam POWER_WIDTH = 29;
+    localparam PRODUCT_ROWS = 8;
+
+    wire [15:0] y_i = stage4_y[15:0];
+    wire [15:0] y_q = stage4_y[31:16];
+
+    wire [PRODUCT_ROWS*Z_WIDTH-1:0] rows_yi_hri;
+    wire [PRODUCT_ROWS*Z_WIDTH-1:0] rows_yq_hrq;
+    wire [PRODUCT_ROWS*Z_WIDTH-1:0] rows_yq_hri;
+    wire [PRODUCT_ROWS*Z_WIDTH-1:0] rows_yi_hrq_negated;
+    wire [PRODUCT_ROWS*POWER_WIDTH-1:0] rows_hri_squared;
+    wire [PRODUCT_ROWS*POWER_WIDTH-1:0] rows_hrq_squared;
+
+    usrx_booth_rows #(
+        .MULTIPLICAND_WIDTH(16),
+        .MULTIPLIER_WIDTH(14),
+        .WIDTH(Z_WIDTH),
+        .NEGATE(0)
+    ) u_rows_yi_hri (
+        .multiplicand(y_i),
+        .multiplier(stage4_hr_i),
+        .rows(rows_yi_hri)
+    );
+
+    usrx_booth_rows #(
+        .MULTIPLICAND_WIDTH(16),
+        .MULTIPLIER_WIDTH(14),
+        .WIDTH(Z_WIDTH),
+        .NEGATE(0)
+    ) u_rows_yq_hrq (
+        .multiplicand(y_q),
+        .multiplier(stage4_hr_q),
+        .rows(rows_yq_hrq)
+    );
+
+    usrx_booth_rows #(
+        .MULTIPLICAND_WIDTH(16),
+        .MULTIPLIER_WIDTH(14),
+        .WIDTH(Z_WIDTH),
+        .NEGATE(0)
+    ) u_rows_yq_hri (
+        .multiplicand(y_q),
+        .multiplier(stage4_hr_i),
+        .rows(rows_yq_hri)
+    );
+
+    usrx_booth_rows #(
+        .MULTIPLICAND_WIDTH(16),
+        .MULTIPLIER_WIDTH(14),
+        .WIDTH(Z_WIDTH),
+        .NEGATE(1)
+    ) u_rows_yi_hrq (
+        .multiplicand(y_i),
+        .multiplier(stage4_hr_q),
+        .rows(rows_yi_hrq_negated)
+    );
+
+    usrx_booth_rows #(
+        .MULTIPLICAND_WIDTH(14),
+        .MULTIPLIER_WIDTH(14),
+        .WIDTH(POWER_WIDTH),
+        .NEGATE(0)
+    ) u_rows_hri_squared (
+        .multiplicand(stage4_hr_i),
+        .multiplier(stage4_hr_i),
+        .rows(rows_hri_squared)
+    );
+
+    usrx_booth_rows #(
+        .MULTIPLICAND_WIDTH(14),
+        .MULTIPLIER_WIDTH(14),
+        .WIDTH(POWER_WIDTH),
+        .NEGATE(0)
+    ) u_rows_hrq_squared (
+        .multiplicand(stage4_hr_q),
+        .multiplier(stage4_hr_q),
+        .rows(rows_hrq_squared)
+    );
+
+    wire [Z_WIDTH-1:0] z_sum_i;
+    wire [Z_WIDTH-1:0] z_carry_i;
+    wire [Z_WIDTH-1:0] z_sum_q;
+    wire [Z_WIDTH-1:0] z_carry_q;
+    wire [POWER_WIDTH-1:0] power_sum;
+    wire [POWER_WIDTH-1:0] power_carry;
+
+    usrx_carry_save #(
+        .ROWS(2*PRODUCT_ROWS),
+        .WIDTH(Z_WIDTH)
+    ) u_z_tree_i (
+        .rows({rows_yq_hrq, rows_yi_hri}),
+        .sum(z_sum_i),
+        .carry(z_carry_i)
+    );
+
+    usrx_carry_save #(
+        .ROWS(2*PRODUCT_ROWS),
+        .WIDTH(Z_WIDTH)
+    ) u_z_tree_q (
+        .rows({rows_yi_hrq_negated, rows_yq_hri}),
+        .sum(z_sum_q),
+        .carry(z_carry_q)
+    );
+
+    usrx_carry_save #(
+        .ROWS(2*PRODUCT_ROWS),
+        .WIDTH(POWER_WIDTH)
+    ) u_power_tree (
+        .rows({rows_hrq_squared, rows_hri_squared}),
+        .sum(power_sum),
+        .carry(power_carry)
+    );
+
+    reg stage5_valid;
+    reg stage5_error;
+    reg [2:0] stage5_index;
+    reg [Z_WIDTH-1:0] stage5_sum_i;
+    reg [Z_WIDTH-1:0] stage5_carry_i;
+    reg [Z_WIDTH-1:0] stage5_sum_q;
+    reg [Z_WIDTH-1:0] stage5_carry_q;
+    reg [POWER_WIDTH-1:0] stage5_power_sum;
+    reg [POWER_WIDTH-1:0] stage5_power_carry;
+    reg [3:0] stage5_order;
+    reg [7:0] stage5_scale;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            stage5_valid <= 1'b0;
+        end else begin
+            stage5_valid <= stage4_valid;
+        end
+        if (stage4_valid) begin
+            stage5_error <= stage4_error;
+            stage5_index <= stage4_index;
+            stage5_sum_i <= z_sum_i;
+            stage5_carry_i <= z_carry_i;
+            stage5_sum_q <= z_sum_q;
+            stage5_carry_q <= z_carry_q;
+            stage5_power_sum <= power_sum;
+            stage5_power_carry <= power_carry;
+            stage5_order <= stage4_order;
+            stage5_scale <= stage4_scale;
+        end
+    end
+
+    // stage 6: z and P sums
+    wire [POWER_WIDTH-1:0] power = stage5_power_sum + stage5_power_carry;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            equalized_valid <= 1'b0;
+        end else begin
+            equalized_valid <= stage5_valid;
+        end
+        if (stage5_valid) begin
+            equalized_error <= stage5_error;
+            equalized_index <= stage5_index;
+            equalized_z_i <= stage5_sum_i + stage5_carry_i;
+            equalized_z_q <= stage5_sum_q + stage5_carry_q;
+            equalized_power <= power[27:0];
+            equalized_order <= stage5_order;
+            equalized_scale <= stage5_scale;
+        end
+    end
+
+endmodule

@@ -1,0 +1,107 @@
+// Minislot-to-user maps, one bank of 64 words per channel. Each word has its
+// own write enable, so synthesis gives it one clock gate. Every bank has one
+// read mux with a register for its front end, and an APB read borrows the mux
+// in a cycle when that front end is not reading.
+module usrx_map_registers #(
+  parameter CHANNELS = 8
+) (
+  input clock,
+  input write_enable,
+  input [2:0] write_channel,
+  input [5:0] write_word,
+  input [31:0] write_data,
+  input [CHANNELS-1:0] read_request,
+  input [CHANNELS*6-1:0] read_word,
+  output [CHANNELS*32-1:0] read_data,
+  input apb_read_request,
+  input [2:0] apb_read_channel,
+  input [5:0] apb_read_word,
+  output reg apb_read_done,
+  output reg [31:0] apb_read_data
+);
+
+  wire [CHANNELS-1:0] borrow;
+  wire [CHANNELS*32-1:0] selected;
+
+  reg [31:0] borrowed;
+
+  integer c;
+
+  genvar bank;
+  genvar word;
+
+  generate
+    for (bank = 0; bank < CHANNELS; bank = bank + 1) begin : gen_bank
+      localparam [2:0] CHANNEL = bank;
+
+      wire [64*32-1:0] contents;
+      wire [5:0] select_word;
+      wire [63:0] select_line;
+
+      reg [31:0] read_value;
+      reg [31:0] select_value;
+
+      integer line;
+
+      // storage
+      for (word = 0; word < 64; word = word + 1) begin : gen_word
+        localparam [5:0] WORD = word;
+
+        reg [31:0] value;
+
+        always @(posedge clock) begin
+          if (write_enable && write_channel == CHANNEL && write_word == WORD) begin
+            value <= write_data;
+          end
+        end
+
+        assign contents[word*32 +: 32] = value;
+      end
+
+      // read mux
+      // We decode the word to one line per word and OR the gated words,
+      // which maps onto AO222 cells at well under half the count of a mux tree.
+      assign select_word = read_request[bank] ? read_word[bank*6 +: 6] : apb_read_word;
+      assign select_line = 64'd1 << select_word;
+
+      always @(*) begin
+        select_value = 32'd0;
+        for (line = 0; line < 64; line = line + 1) begin
+          select_value = select_value | (contents[line*32 +: 32] & {32{select_line[line]}});
+        end
+      end
+
+      assign selected[bank*32 +: 32] = select_value;
+      assign borrow[bank] = apb_read_request && apb_read_channel == CHANNEL && !read_request[bank];
+
+      always @(posedge clock) begin
+        if (read_request[bank]) begin
+          read_value <= selected[bank*32 +: 32];
+        end
+      end
+
+      assign read_data[bank*32 +: 32] = read_value;
+    end
+  endgenerate
+
+  // APB read
+  always @(*) begin
+    borrowed = 32'd0;
+    for (c = 0; c < CHANNELS; c = c + 1) begin
+      if (borrow[c]) begin
+        borrowed = selected[c*32 +: 32];
+      end
+    end
+  end
+
+  always @(posedge clock) begin
+    apb_read_done <= |borrow;
+  end
+
+  always @(posedge clock) begin
+    if (|borrow) begin
+      apb_read_data <= borrowed;
+    end
+  end
+
+endmodule
