@@ -1,0 +1,45 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= $(CURDIR)/build/flow
+NUM_CORES := 6
+RESULTS = $(BUILD_DIR)/results/asap7/usrx/base
+PLACED_DB ?= $(RESULTS)/3_place.odb
+
+# The platform overwrites DONT_USE_CELLS in its own config, so the list goes
+# on the command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(BUILD_DIR) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: cases synth floorplan global-place place early check-floorplan ci
+
+cases:
+	python3 model/make_cases.py
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+global-place:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+place:
+	$(ORFS) place
+
+early:
+	signoff run signoff/usrx.toml --early $(PLACED_DB)
+
+check-floorplan:
+	USRX_PLACED_DB=$(PLACED_DB) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+		scripts/check_floorplan.tcl
+
+ci:
+	signoff run signoff/usrx.toml --only lock,design,bench
+	$(MAKE) global-place
+	$(MAKE) early PLACED_DB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-floorplan PLACED_DB=$(RESULTS)/3_3_place_gp.odb

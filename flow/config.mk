@@ -1,0 +1,58 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+export PLATFORM = asap7
+export DESIGN_NAME = usrx
+export DESIGN_NICKNAME = usrx
+export NUM_CORES ?= 6
+
+# Sources and constraints
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+export SDC_FILE = $(PROJECT_DIR)/sdc/usrx_func.sdc
+export USRX_SDC_FILE = $(SDC_FILE)
+export USRX_SCAN_FREE = 1
+
+# Macros
+SRAMS = fakeram7_256x256 fakeram7_2048x39 fakeram_256x128
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(ASAP7_DIR)/lib/NLDM/$(sram).lib)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(ASAP7_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# Corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# Synthesis
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export USRX_CLOCK_GATE = ICGx1_ASAP7_75t_R
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export USRX_CORE_HEIGHT_MIN = 172
+export USRX_TARGET_UTILIZATION = 0.52
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export USRX_SCAN_CHAINS = 20
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
+export PLACE_DENSITY = 0.55
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

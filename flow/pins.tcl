@@ -1,0 +1,40 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set micron [$block getDbUnitsPerMicron]
+set die_width [expr {double([$die dx]) / $micron}]
+set die_height [expr {double([$die dy]) / $micron}]
+
+# Ports by interface
+set north {}
+set south {}
+set west {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[string match fft_* $name]} {
+        lappend north $name
+    } elseif {[string match llr_* $name]} {
+        lappend south $name
+    } elseif {$name ne "clk_core"} {
+        lappend west $name
+    }
+}
+
+# FFT input, north edge over the west end
+# The input stage registers the port there, ahead of the symbol buffer row.
+set_io_pin_constraint -region top:10-90 -pin_names $north
+
+# LLR output, south edge by the output stage at the east end
+set llr_left [format %.1f [expr {$die_width - 210}]]
+set llr_right [format %.1f [expr {$die_width - 10}]]
+set_io_pin_constraint -region bottom:$llr_left-$llr_right -pin_names $south
+
+# Clock entry, middle of the west edge where the trunk starts
+set clock_low [format %.1f [expr {$die_height / 2 - 2}]]
+set clock_high [format %.1f [expr {$die_height / 2 + 2}]]
+set_io_pin_constraint -region left:$clock_low-$clock_high -pin_names clk_core
+
+# Resets, alignment, APB, test and scan, west edge
+set_io_pin_constraint -region left:* -pin_names $west

@@ -1,0 +1,2 @@
+# Repair and port buffers come without supply connections
+global_connect
