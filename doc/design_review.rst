@@ -181,7 +181,7 @@ Found while specifying
        specification (Operation queue and table port schedule).
      - bench run ``apb_tables`` (back-to-back updates of one user)
    * - S2
-     - A two-beat ping-pong with credits stalls the reorder: with about 24
+     - A two-beat ping-pong with credits stalls the reorder: with about 20
        cycles from the read mux to the packer, a minislot cannot be issued
        until the previous one's beats have left, about 20 cycles a minislot
        against the 9.77 needed.

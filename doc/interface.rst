@@ -263,6 +263,8 @@ is open:
      - 1 when no block of the channel was open, else 0 (the beat closes it)
    * - llr_user
      - the open block's user, or 255 when none was open
+   * - llr_channel
+     - the channel
    * - llr_lanes
      - 0
    * - llr_data[7:0]
@@ -337,7 +339,7 @@ access completes with ``apb_pslverr`` and a write changes nothing.
      - RW
      - 0
      - bit j selects set B for user 32w + j
-   * - 0x1000 + 0x100c + 4j
+   * - 0x1000 + 0x100 * c + 4j
      - MAP[c][j], j 0..63
      - RW
      - none
@@ -358,7 +360,12 @@ access completes with ``apb_pslverr`` and a write changes nothing.
      - none
      - user entry bits [32w+31 : 32w]
 
-Entry ``e`` of the estimate table is ``channel * 256 + minislot``. The fields
+CONTROL takes effect in the estimator within two clk_half cycles, whatever is
+still queued, so firmware changes it only while every channel is disarmed and
+the LLR bus is idle. A write to EST_LOW, EST_HIGH or USER returns, on a read of
+the same address, the merged entry; APB table accesses take effect in queue
+order with the records (section Where requests meet). Entry ``e`` of the
+estimate table is ``channel * 256 + minislot``. The fields
 of both tables are given in the specification (sections Estimate table entry
 and Per-user table entry). Unused register bits read 0 and ignore writes.
 
@@ -434,8 +441,9 @@ Resets alone
    * - Reset
      - What it does
    * - ``core_rst_n`` alone
-     - Every core, clk_half and clk_qtr register is reset two core edges after
-       the pin is sampled low: channels disarmed, positions and counts 0,
+     - Every clk_core register is reset at the second core edge after the pin
+       is first sampled low, and every clk_half and clk_qtr register at the
+       fourth: channels disarmed, positions and counts 0,
        queues empty, settings at their reset values, ``llr_valid`` low. A beat
        held on the LLR bus is dropped. Maps, buffers and tables keep their
        contents. FFT input is ignored until a channel is armed. APB accesses

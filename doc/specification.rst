@@ -59,8 +59,8 @@ data.
      - 250 M/s
      - one beat per clk_qtr cycle
    * - Equalizer occupancy
-     - 8 of 9.77 cycles
-     - eight subcarriers enter per minislot, pilots dropped inside
+     - 6 of 9.77 cycles
+     - six data subcarriers per minislot; pilots never enter the pipeline
 
 The table port and the LLR bus are both loaded to 82%. Bursts are absorbed by
 the operation queue (16 entries) and the LLR beat queue (8 entries), whose
@@ -139,19 +139,23 @@ cycle, so ``div_phase`` tells the LLR bus's clock edges at the boundary.
 
 During reset the divided clocks pulse on every core edge, so that their
 registers see the synchronous reset, and ``div_phase`` is 0. With ``t0`` the
-edge at which ``core_rst_n`` is first sampled high, they pulse through cycle
-``t0+4``, which is also the first phase-0 cycle of normal running, so
-``ph(t0+5) = 1``. The ``div_sync`` sample register is cleared by reset, so a
+edge at which ``core_rst_n`` is first sampled high, the internal reset ends
+with cycle ``t0``, the forced pulses end with cycle ``t0+2``, cycle ``t0+3``
+has phase 3 and ``t0+4`` is the first phase-0 cycle of normal running. The
+divided registers take their last reset edge at ``t0+2`` and their first
+functional edge at ``t0+4``, so even the first divided period after reset is a
+full one. The ``div_sync`` sample register is cleared by reset, so a
 ``div_sync`` held high across reset counts as one rise, first sampled at
-``t0+2``. When ``core_rst_n`` is sampled low at ``t1``, the divided clocks
-pulse on every edge, with ``div_phase`` 0, from cycle ``t1+5`` at the latest;
-cycles ``t1+1`` to ``t1+4`` keep the rule above.
+``t0+2``. When ``core_rst_n`` is first sampled low at ``t1``, the forced pulses
+start with cycle ``t1+3``; cycles ``t1+1`` and ``t1+2`` run normally.
 
 The divider is built from a two-bit counter ``count`` that runs three cycles
 ahead of the gates (``count`` in cycle ``u`` equals ``ph(u+3)``), a decode
 register and an enable register for each gate, so that every enable passes the
-same two registers. ``div_phase`` is ``count`` delayed by three registers, and
-reads 0 in the cycles that reset forces.
+same two registers. Reset forces the gates open at the enable register, one
+register after the decode. ``div_phase`` is ``count`` delayed by three
+registers, and reads 3 through a hold window and 0 in the cycles that reset
+forces.
 
 Resets
 ------
@@ -325,7 +329,13 @@ zero, ``E.est = E.est + (meas >>> n)`` and ``E.count`` falls by one. When
 ``E.count`` is zero the result stands, across frames, until the map gives the
 minislot to a user or firmware writes the entry. A first symbol whose previous
 code was already probe goes on as a later symbol does. ``n`` is 0 to 3, so 1,
-2, 4 or 8 probe symbols are averaged. The user table is not touched.
+2, 4 or 8 probe symbols are averaged. The user table is not touched. The sum
+cannot leave 13 bits from measured values; from an estimate written over APB
+it wraps.
+
+At a first symbol the select bit is taken from ORDER_SELECT for every code,
+probe and unused included (bits 254 and 255 then), and only a user code uses
+it.
 
 Equalizer
 ~~~~~~~~~
@@ -496,7 +506,10 @@ user table, and a write only in the other slot.
 
 Lookups return, in order, through a 4-entry queue to the reorder: the code,
 last bit, estimate, the user's slope and frequency, and the order and scale of
-the set that the entry's select bit names.
+the set that the entry's select bit names. The user fields are those in the
+table when the lookup reaches the estimator, so they include every update of
+that user that entered the queue before the lookup, and may include later
+records of the same symbol. For a probe or unused entry the user fields read 0.
 
 Reorder and overwrite
 ~~~~~~~~~~~~~~~~~~~~~
@@ -528,7 +541,7 @@ A user minislot gives two beats: lanes from positions 1, 2, 3 and 5, then 6 and
 7. The packer keeps an 8-beat queue, read by the clk_qtr output stage. The
 reorder hands a minislot to the equalizer only when the packer grants a credit
 of two beats, and a credit is returned when a beat leaves the queue. With a
-pipeline of about 24 core cycles from the read mux to the packer, at most three
+pipeline of about 20 core cycles from the hand-over to the packer, at most three
 minislots are in flight at full rate, so eight beats keep the equalizer busy
 while the output drains one beat per clk_qtr cycle. When ``llr_ready`` is low
 the queue fills, credits run out and the reorder stops; the writers go on, and
