@@ -255,8 +255,10 @@ module usrx_register_file #(
         end
       end
     end
-    if (select_order_select) begin
-      read_value = order_select[register_index*32 +: 32];
+    for (c = 0; c < 8; c = c + 1) begin
+      if (select_order_select && register_index == c[2:0]) begin
+        read_value = order_select[c*32 +: 32];
+      end
     end
   end
 
@@ -273,13 +275,21 @@ module usrx_register_file #(
     end
   end
 
-  always @(posedge clock) begin
-    if (reset) begin
-      order_select <= 256'd0;
-    end else if (register_write && select_order_select) begin
-      order_select[register_index*32 +: 32] <= access_data;
+  // Each word has its own constant slice, because a write through a variable
+  // part-select came out of Yosys's reading as a mask that kept only word 0.
+  genvar word;
+
+  generate
+    for (word = 0; word < 8; word = word + 1) begin : gen_order_select
+      always @(posedge clock) begin
+        if (reset) begin
+          order_select[word*32 +: 32] <= 32'd0;
+        end else if (register_write && select_order_select && register_index == word) begin
+          order_select[word*32 +: 32] <= access_data;
+        end
+      end
     end
-  end
+  endgenerate
 
   // arming
   always @(posedge clock) begin
