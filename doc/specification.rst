@@ -62,6 +62,14 @@ data.
      - 6 of 9.77 cycles
      - six data subcarriers per minislot; pilots never enter the pipeline
 
+The block was planned at about 50,000 cells and ten SRAMs. Its first
+synthesis gave about 100,000 cells at eight channels (96,000 without buffers
+and ties, 29,000 of them flip-flops) and 90,000 at six, so ``CHANNELS``
+stays at 8, which the throughput of 819.2 M subcarriers/s needs, and the
+planned size is taken as 100,000 cells. The map registers are about 27,000 of
+them and the equalizer and demapper, with eleven pipelined multipliers and the
+LLR beat queue, about 30,000.
+
 The table port and the LLR bus are both loaded to 82%. Bursts are absorbed by
 the operation queue (16 entries) and the LLR beat queue (8 entries), whose
 sizes are derived under Units.

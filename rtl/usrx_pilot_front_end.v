@@ -1,7 +1,8 @@
-// Pilot front end of one channel. We fold the known pilot sign into the adders
-// that form meas and slope from the two pilots of a minislot, and at a frame's
-// first symbol we read the codes of this minislot and the next from the map
-// registers, two reads that finish long before the minislot's last subcarrier.
+// Pilot front end of one channel. We remove the known pilot sign from both
+// pilots of a minislot in one register stage and form meas and slope from
+// them in the next. At a frame's first symbol we read the codes of this
+// minislot and the next from the map registers, two reads that finish long
+// before the minislot's last subcarrier.
 module usrx_pilot_front_end (
     input clock,
     input reset,
@@ -76,13 +77,28 @@ module usrx_pilot_front_end (
     wire [17:0] four_i = {{2{pilot_four[15]}}, pilot_four[15:0]};
     wire [17:0] four_q = {{2{pilot_four[31]}}, pilot_four[31:16]};
 
+    // LS estimates
+    // We register h = +/-Y for both pilots in every cycle. Both pilots have
+    // stood still since position 4, and the minislot since position 6, at
+    // least eight cycles before the capture at position 7, so the registers
+    // are settled when the adders below use them.
+    reg [17:0] estimate_zero_i;
+    reg [17:0] estimate_zero_q;
+    reg [17:0] estimate_four_i;
+    reg [17:0] estimate_four_q;
+
+    always @(posedge clock) begin
+        estimate_zero_i <= (zero_i ^ flip) + {17'd0, negate};
+        estimate_zero_q <= (zero_q ^ flip) + {17'd0, negate};
+        estimate_four_i <= (four_i ^ flip) + {17'd0, negate};
+        estimate_four_q <= (four_q ^ flip) + {17'd0, negate};
+    end
+
     // h0 + h4 and h4 - h0
-    // With h = Y ^ flip + negate, each result is one adder with a small constant.
-    wire [17:0] correction = {16'd0, negate, 1'b0};
-    wire [17:0] sum_i = (zero_i ^ flip) + (four_i ^ flip) + correction;
-    wire [17:0] sum_q = (zero_q ^ flip) + (four_q ^ flip) + correction;
-    wire [17:0] difference_i = (four_i ^ flip) + (zero_i ^ ~flip) + 18'd1;
-    wire [17:0] difference_q = (four_q ^ flip) + (zero_q ^ ~flip) + 18'd1;
+    wire [17:0] sum_i = estimate_zero_i + estimate_four_i;
+    wire [17:0] sum_q = estimate_zero_q + estimate_four_q;
+    wire [17:0] difference_i = estimate_four_i - estimate_zero_i;
+    wire [17:0] difference_q = estimate_four_q - estimate_zero_q;
 
     always @(posedge clock) begin
         if (capture) begin
