@@ -14,7 +14,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: cases synth floorplan global-place place early check-floorplan ci
+.PHONY: cases synth floorplan global-place place early check-floorplan ci four-state-reset divider-phase
 
 cases:
 	python3 model/make_cases.py
@@ -43,3 +43,9 @@ ci:
 	$(MAKE) global-place
 	$(MAKE) early PLACED_DB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-floorplan PLACED_DB=$(RESULTS)/3_3_place_gp.odb
+
+four-state-reset:
+	scripts/four_state_reset.sh
+
+divider-phase:
+	scripts/divider_phase.sh

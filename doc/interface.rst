@@ -430,7 +430,10 @@ Where requests meet
      - The loss wins: the bit stays set and LOSS_COUNT is 1
    * - ``div_sync`` rise during an alignment
      - A new alignment from its own edge (specification, section Divider
-       phase)
+       phase). Rises closer than eight core cycles apart keep the divided
+       clocks stopped, so while any channel is armed rises must be at least
+       64 core cycles apart; otherwise the operation queue can fill and
+       records be lost
 
 Resets alone
 ------------
@@ -452,5 +455,6 @@ Resets alone
        is not reset.
    * - ``presetn`` alone
      - The APB protocol side is reset: ``apb_pready`` and ``apb_pslverr`` low.
-       A write that had already reached the core side is completed there; its
-       response is dropped. The core side and its registers are not affected.
+       A write whose request the core side had already taken (about three
+       core cycles after the request's synchronizer sees it) is completed
+       there; its response is dropped. The core side and its registers are not affected.

@@ -85,6 +85,12 @@ class Case:
         shift = self.streams[c][0]
         return slot_cycle(shift + 2048 * symbol + 8 * minislot + position) + c
 
+    def records_between(self, low, high):
+        count = 0
+        for c, (shift, _, end) in self.streams.items():
+            count += sum(1 for j in range(shift + 7, end, 8) if low <= slot_cycle(j) + c <= high)
+        return count
+
     def after_traffic(self):
         return max(slot_cycle(end) for _, _, end in self.streams.values()) + 1000
 
@@ -300,7 +306,7 @@ class Case:
                 raise usrx.ModelError(f"{self.name}: op at {low}..{high} is not inside the core reset")
             if op["kind"] not in (READ_ERROR, WRITE_ERROR, READ_EITHER) and meets:
                 raise usrx.ModelError(f"{self.name}: op at {low}..{high} meets the core reset")
-        if self.apb_reset:
+        if self.apb_reset and not op.get("cut"):
             y, length = self.apb_reset
             if low <= y + PCLK * (length + 1) and high >= y - PCLK:
                 raise usrx.ModelError(f"{self.name}: op at {low}..{high} meets the APB reset")
@@ -457,17 +463,39 @@ def workload():
     rng = case.rng
     channels = range(8)
     case.noise = 0.02
-    common_start(case, channels, 3)
+    long_frames = (0, 5)
+    common_start(case, [c for c in channels if c not in long_frames], 3)
+    for c in long_frames:
+        case.write(0x0010 + 4 * c, 8)
     users = list(range(12))
     for u in users:
         order = u + 1
         case.user(u, order, max(1, rng.randint(2, 6) << ((order + 1) // 2) >> 3), slope=(rng.randint(-40, 40), rng.randint(-40, 40)),
                   frequency=rng.randint(-150, 150))
+    frame0 = {}
     for c in channels:
         case.stream(c, 0, 10)
-        case.map(c, random_runs(rng, users))
+        frame0[c] = random_runs(rng, users)
+        case.map(c, frame0[c])
     arm(case, channels)
     case.window = (10000, 190000)
+
+    # next frame's maps of the nine-symbol channels, which start at symbol 9
+    for c in long_frames:
+        codes = random_runs(rng, users)
+        changed = [j for j in range(64) if codes[4 * j:4 * j + 4] != frame0[c][4 * j:4 * j + 4]]
+        case.map(c, codes, when=case.cycle(c, 2, 10), words=changed)
+
+    # map read-back on every channel, during the first symbol of the three-symbol frames
+    for c in channels:
+        for j in (c, 63 - 5 * c):
+            case.read(0x1000 + 0x100 * c + 4 * j, case.cycle(1, 3, 20))
+
+    # symbol index in frame around the boundary of the long frames
+    for symbol in (8, 9):
+        for c in long_frames:
+            case.read(0x0030 + 4 * c, case.cycle(c, symbol, 100), 0xFF00FFFF)
+
     end = case.after_traffic()
     end_reads(case, end, users[:4], [(0, 0), (3, 100), (7, 255)])
     case.read(0x0008, end)
@@ -527,13 +555,31 @@ def apb_reset():
     case.map(2, random_runs(rng, users))
     case.map(3, random_runs(rng, users + [255]))
     arm(case, (2, 3))
-    y = 25000
+    case.check_phases = True
     case.read(0x0004, 23000)
     case.read(0x0008, 23000)
-    case.apb_reset = (y, 6)
+
+    # A div_sync rise every other cycle holds the divider, so the operation queue stops
+    # draining and fills with records and lookups. The user write then still waits for
+    # room when presetn cuts it short and the next write reaches the core.
+    held = 30010
+    start, stop = held - 210, held + 110
+
+    # enough records to close the queue to the write, too few to fill its 16 entries
+    before = case.records_between(start + 8, held)
+    during = case.records_between(start - 10, stop + 20)
+    if before < 5 or during > 9:
+        raise usrx.ModelError(f"apb_reset: {before} records before the held write, {during} in the hold")
+    case.div_sync = [(t + step, level) for t in range(start, stop, 2) for step, level in ((0, 1), (1, 0))]
+    held_write = case.write(0x8000 + 16 * 36 + 4, 0x3C5A9617, held)
+    held_write["cut"] = True
+
+    y = held + 25
+    case.apb_reset = (y, 4)
     case.op(WAIT_APB, when=y + 1)
     case.write(0x0090, 0xA5A5A5A5, y + 1)
     case.read(0x0090, y + 1)
+    case.read(0x8000 + 16 * 36 + 4, y + 1)
     case.read(0x0000, y + 1)
     case.read(0x0004, y + 1)
     case.read(0x0030 + 4 * 3, 36000, 0xFF00FFFF)
@@ -796,6 +842,9 @@ def apb_tables():
     case.op(READ_ERROR, 0x0100, when=case.cycle(0, 1, 200))
     case.op(WRITE_ERROR, 0x0104, 0x12345678, when=case.cycle(0, 1, 200))
     case.op(READ_ERROR, 0x9000, when=case.cycle(0, 1, 200))
+    for address in range(0x0070, 0x0080, 4):
+        case.op(READ_ERROR, address, when=case.cycle(0, 1, 200))
+    case.op(WRITE_ERROR, 0x0078, 0x0000FFFF, when=case.cycle(0, 1, 200))
     case.read(0x0000, case.cycle(0, 1, 200))
     end_reads(case, case.after_traffic(), [busy, lone0, lone1], [(0, 0), (0, 150), (1, 150), (1, 63)])
     return case
