@@ -431,9 +431,10 @@ Where requests meet
    * - ``div_sync`` rise during an alignment
      - A new alignment from its own edge (specification, section Divider
        phase). Rises closer than eight core cycles apart keep the divided
-       clocks stopped, so while any channel is armed rises must be at least
-       64 core cycles apart; otherwise the operation queue can fill and
-       records be lost
+       clocks stopped, and the operation queue does not drain meanwhile.
+       While a channel is armed, such a hold must end before the armed
+       channels have completed seven minislots (78 core cycles at the full
+       rate of eight channels); a longer hold can overflow the queue
 
 Resets alone
 ------------

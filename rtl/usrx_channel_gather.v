@@ -40,6 +40,7 @@ module usrx_channel_gather (
     reg sample_valid;
     reg [31:0] sample;
     reg [10:0] sample_index;
+    reg sample_start;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -53,12 +54,13 @@ module usrx_channel_gather (
         if (subcarrier_valid) begin
             sample <= {subcarrier_q, subcarrier_i};
             sample_index <= subcarrier_index;
+            sample_start <= subcarrier_index == 11'd0;
         end
     end
 
     wire [2:0] position = sample_index[2:0];
     wire [7:0] minislot = sample_index[10:3];
-    wire symbol_start = sample_index == 11'd0;
+    wire symbol_start = sample_start;
 
     // arming
     reg started;

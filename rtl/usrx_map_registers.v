@@ -1,7 +1,9 @@
 // Minislot-to-user maps, one bank of 64 words per channel. Each word has its
-// own write enable, so synthesis gives it one clock gate. Every bank has one
-// read mux with a register for its front end, and an APB read borrows the mux
-// in a cycle when that front end is not reading.
+// own write enable, so synthesis gives it one clock gate. Every bank registers
+// the word to read, then the value through its read mux, so the front end
+// gets its word two cycles after the request. An APB read borrows the bank in
+// a cycle when that front end is not reading and takes one more cycle through
+// the mux over the banks.
 module usrx_map_registers #(
   parameter CHANNELS = 8
 ) (
@@ -20,12 +22,23 @@ module usrx_map_registers #(
   output reg [31:0] apb_read_data
 );
 
+  wire [CHANNELS-1:0] channel_line;
   wire [CHANNELS-1:0] borrow;
-  wire [CHANNELS*32-1:0] selected;
 
+  reg [CHANNELS-1:0] address_borrow;
+  reg [CHANNELS-1:0] value_borrow;
   reg [31:0] borrowed;
+  reg apb_issued;
 
   integer c;
+
+  // The register file holds its request until the read is done, so we borrow
+  // once per request and ignore it for the cycles it stays high after that.
+  always @(posedge clock) begin
+    apb_issued <= apb_read_request & (apb_issued | |borrow);
+  end
+
+  assign borrow = {CHANNELS{apb_read_request & ~apb_issued}} & ~read_request & channel_line;
 
   genvar bank;
   genvar word;
@@ -35,9 +48,10 @@ module usrx_map_registers #(
       localparam [2:0] CHANNEL = bank;
 
       wire [64*32-1:0] contents;
-      wire [5:0] select_word;
       wire [63:0] select_line;
 
+      reg [5:0] address_word;
+      reg address_front;
       reg [31:0] read_value;
       reg [31:0] select_value;
 
@@ -58,11 +72,24 @@ module usrx_map_registers #(
         assign contents[word*32 +: 32] = value;
       end
 
+      // read address
+      assign channel_line[bank] = apb_read_channel == CHANNEL;
+
+      always @(posedge clock) begin
+        if (read_request[bank] || borrow[bank]) begin
+          address_word <= read_request[bank] ? read_word[bank*6 +: 6] : apb_read_word;
+        end
+      end
+
+      always @(posedge clock) begin
+        address_front <= read_request[bank];
+        address_borrow[bank] <= borrow[bank];
+      end
+
       // read mux
       // We decode the word to one line per word and OR the gated words,
       // which maps onto AO222 cells at well under half the count of a mux tree.
-      assign select_word = read_request[bank] ? read_word[bank*6 +: 6] : apb_read_word;
-      assign select_line = 64'd1 << select_word;
+      assign select_line = 64'd1 << address_word;
 
       always @(*) begin
         select_value = 32'd0;
@@ -71,12 +98,9 @@ module usrx_map_registers #(
         end
       end
 
-      assign selected[bank*32 +: 32] = select_value;
-      assign borrow[bank] = apb_read_request && apb_read_channel == CHANNEL && !read_request[bank];
-
       always @(posedge clock) begin
-        if (read_request[bank]) begin
-          read_value <= selected[bank*32 +: 32];
+        if (address_front || address_borrow[bank]) begin
+          read_value <= select_value;
         end
       end
 
@@ -85,21 +109,23 @@ module usrx_map_registers #(
   endgenerate
 
   // APB read
+  always @(posedge clock) begin
+    value_borrow <= address_borrow;
+  end
+
   always @(*) begin
     borrowed = 32'd0;
     for (c = 0; c < CHANNELS; c = c + 1) begin
-      if (borrow[c]) begin
-        borrowed = selected[c*32 +: 32];
-      end
+      borrowed = borrowed | (read_data[c*32 +: 32] & {32{value_borrow[c]}});
     end
   end
 
   always @(posedge clock) begin
-    apb_read_done <= |borrow;
+    apb_read_done <= |value_borrow;
   end
 
   always @(posedge clock) begin
-    if (|borrow) begin
+    if (|value_borrow) begin
       apb_read_data <= borrowed;
     end
   end

@@ -27,14 +27,14 @@ module usrx_pilot_front_end (
     wire map_trigger = map_start & first_symbol;
     wire [7:0] next_minislot = minislot + 8'd1;
 
-    reg [2:0] map_step;
+    reg [3:0] map_step;
 
     always @(posedge clock) begin
         if (reset) begin
-            map_step <= 3'd0;
+            map_step <= 4'd0;
             map_read_request <= 1'b0;
         end else begin
-            map_step <= {map_step[1:0], map_trigger};
+            map_step <= {map_step[2:0], map_trigger};
             map_read_request <= map_trigger | map_step[0];
         end
     end
@@ -50,11 +50,12 @@ module usrx_pilot_front_end (
     wire [7:0] code_this = map_read_data[minislot[1:0]*8 +: 8];
     wire [7:0] code_next = map_read_data[next_minislot[1:0]*8 +: 8];
 
+    // The map registers answer two cycles after each request.
     always @(posedge clock) begin
-        if (map_step[1]) begin
+        if (map_step[2]) begin
             code <= code_this;
         end
-        if (map_step[2]) begin
+        if (map_step[3]) begin
             last <= (minislot == 8'd255) | (code_next != code);
         end
     end

@@ -1,9 +1,9 @@
 // Core side of the APB crossing: control and status registers, and the map
 // and table access windows. We take a request once its synchronized level has
-// been seen low and then high, decode it in the next cycle, carry it out, and
-// hold the acknowledge until the request falls. A request that falls before
-// it is done (presetn on the pclk side) is still carried out, without an
-// acknowledge.
+// been seen low and then high, decode it in the next cycle, register the read
+// value in the cycle after, carry the access out, and hold the acknowledge
+// until the request falls. A request that falls before it is done (presetn on
+// the pclk side) is still carried out, without an acknowledge.
 module usrx_register_file #(
   parameter CHANNELS = 8
 ) (
@@ -54,6 +54,7 @@ module usrx_register_file #(
   localparam TABLE_ISSUE = 3'd4;
   localparam TABLE_WAIT = 3'd5;
   localparam RESPOND = 3'd6;
+  localparam FETCH = 3'd7;
 
   localparam [31:0] IDENTIFIER = 32'h55535258;
   localparam [3:0] CHANNEL_LIMIT = CHANNELS[3:0];
@@ -84,10 +85,11 @@ module usrx_register_file #(
   reg select_map;
   reg select_estimate;
   reg select_user;
-  reg [2:0] register_index;
+  reg [7:0] index_line;
   reg [CHANNELS-1:0] loss_status;
   reg [CHANNELS*16-1:0] loss_count;
   reg [31:0] read_value;
+  reg [31:0] read_register;
 
   integer c;
 
@@ -146,7 +148,7 @@ module usrx_register_file #(
       select_map <= (access_address[15:11] == 5'b00010) && ({1'b0, access_address[10:8]} < CHANNEL_LIMIT);
       select_estimate <= (access_address[15:14] == 2'b01) && ({1'b0, access_address[13:11]} < CHANNEL_LIMIT);
       select_user <= (access_address[15:12] == 4'b1000);
-      register_index <= (offset >= 6'd32) ? offset[2:0] : offset_channel;
+      index_line <= 8'd1 << ((offset >= 6'd32) ? offset[2:0] : offset_channel);
     end
   end
 
@@ -166,6 +168,9 @@ module usrx_register_file #(
           end
         end
         DECODE: begin
+          state <= FETCH;
+        end
+        FETCH: begin
           state <= EXECUTE;
         end
         EXECUTE: begin
@@ -218,7 +223,7 @@ module usrx_register_file #(
   // Not reset, so a response the pclk side is taking stays stable even if the
   // core goes into reset under it.
   assign estimate_high = select_estimate && access_address[2];
-  assign complete_data = (state == MAP_READ) ? map_read_data : (state == TABLE_WAIT) ? (estimate_high ? {25'd0, table_read_data[6:0]} : table_read_data) : read_value;
+  assign complete_data = (state == MAP_READ) ? map_read_data : (state == TABLE_WAIT) ? (estimate_high ? {25'd0, table_read_data[6:0]} : table_read_data) : read_register;
 
   always @(posedge clock) begin
     if (complete) begin
@@ -228,37 +233,26 @@ module usrx_register_file #(
   end
 
   // register read
+  // The selects and index lines are one-hot, so the read mux is a flat AND-OR,
+  // registered in FETCH because it gathers the status of every channel.
   always @(*) begin
-    read_value = 32'd0;
-    if (select_id) begin
-      read_value = IDENTIFIER;
-    end
-    if (select_control) begin
-      read_value = {22'd0, probe_log2, 1'b0, user_shift, 1'b0, est_shift};
-    end
-    if (select_arm) begin
-      read_value[CHANNELS-1:0] = armed;
-    end
-    if (select_loss_status) begin
-      read_value[CHANNELS-1:0] = loss_status;
-    end
+    read_value = IDENTIFIER & {32{select_id}};
+    read_value[9:0] = read_value[9:0] | ({probe_log2, 1'b0, user_shift, 1'b0, est_shift} & {10{select_control}});
+    read_value[CHANNELS-1:0] = read_value[CHANNELS-1:0] | (armed & {CHANNELS{select_arm}});
+    read_value[CHANNELS-1:0] = read_value[CHANNELS-1:0] | (loss_status & {CHANNELS{select_loss_status}});
     for (c = 0; c < CHANNELS; c = c + 1) begin
-      if (register_index == c[2:0]) begin
-        if (select_frame_length) begin
-          read_value[7:0] = frame_length[c*8 +: 8];
-        end
-        if (select_channel_status) begin
-          read_value = channel_status[c*32 +: 32];
-        end
-        if (select_loss_count) begin
-          read_value[15:0] = loss_count[c*16 +: 16];
-        end
-      end
+      read_value[7:0] = read_value[7:0] | (frame_length[c*8 +: 8] & {8{select_frame_length & index_line[c]}});
+      read_value = read_value | (channel_status[c*32 +: 32] & {32{select_channel_status & index_line[c]}});
+      read_value[15:0] = read_value[15:0] | (loss_count[c*16 +: 16] & {16{select_loss_count & index_line[c]}});
     end
     for (c = 0; c < 8; c = c + 1) begin
-      if (select_order_select && register_index == c[2:0]) begin
-        read_value = order_select[c*32 +: 32];
-      end
+      read_value = read_value | (order_select[c*32 +: 32] & {32{select_order_select & index_line[c]}});
+    end
+  end
+
+  always @(posedge clock) begin
+    if (state == FETCH) begin
+      read_register <= read_value;
     end
   end
 
@@ -284,7 +278,7 @@ module usrx_register_file #(
       always @(posedge clock) begin
         if (reset) begin
           order_select[word*32 +: 32] <= 32'd0;
-        end else if (register_write && select_order_select && register_index == word) begin
+        end else if (register_write && select_order_select && index_line[word]) begin
           order_select[word*32 +: 32] <= access_data;
         end
       end
@@ -311,14 +305,12 @@ module usrx_register_file #(
 
   generate
     for (channel = 0; channel < CHANNELS; channel = channel + 1) begin : gen_channel
-      localparam [2:0] INDEX = channel;
-
       wire loss_clear = register_write && select_loss_status && access_data[channel];
 
       always @(posedge clock) begin
         if (reset) begin
           frame_length[channel*8 +: 8] <= 8'd0;
-        end else if (register_write && select_frame_length && register_index == INDEX) begin
+        end else if (register_write && select_frame_length && index_line[channel]) begin
           frame_length[channel*8 +: 8] <= access_data[7:0];
         end
       end

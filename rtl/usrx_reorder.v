@@ -38,10 +38,14 @@ module usrx_reorder #(
 
     // writer positions and restarts
     reg [CHANNELS*24-1:0] writer;
+    reg [CHANNELS*16-1:0] writer_previous_symbol;
     reg [CHANNELS-1:0] restart;
 
     always @(posedge clock) begin
         writer <= writer_position;
+        for (k = 0; k < CHANNELS; k = k + 1) begin
+            writer_previous_symbol[k*16 +: 16] <= writer_position[k*24+8 +: 16] - 16'd1;
+        end
         if (reset) begin
             restart <= {CHANNELS{1'b0}};
         end else begin
@@ -60,11 +64,16 @@ module usrx_reorder #(
 
     genvar c;
 
+    // With R <= W, W - R <= 256 holds exactly when both symbol counts are
+    // equal, or when W's is one more and W's minislot is at most R's. We test
+    // it with equality compares and one 8-bit compare, which keeps the 24-bit
+    // carry chain of W - R out of the cycle.
     generate
         for (c = 0; c < CHANNELS; c = c + 1) begin : gen_distance
-            // W - R is below 2^23, so the sign of W - R - 257 tells an overrun
-            // with one carry chain instead of a subtraction and a compare.
-            wire [23:0] excess = writer[c*24 +: 24] - reader[c*24 +: 24] - 24'd257;
+            wire [15:0] reader_symbol = reader[c*24+8 +: 16];
+            wire same_symbol = writer[c*24+8 +: 16] == reader_symbol;
+            wire next_symbol = writer_previous_symbol[c*16 +: 16] == reader_symbol;
+            wire behind = writer[c*24 +: 8] <= reader[c*24 +: 8];
 
             always @(posedge clock) begin
                 if (reset) begin
@@ -72,7 +81,7 @@ module usrx_reorder #(
                     overrun[c] <= 1'b0;
                 end else begin
                     pending[c] <= writer[c*24 +: 24] != reader[c*24 +: 24];
-                    overrun[c] <= ~excess[23];
+                    overrun[c] <= ~(same_symbol | (next_symbol & behind));
                 end
             end
         end
@@ -330,7 +339,18 @@ module usrx_reorder #(
         end
     end
 
-    wire [23:0] lag_excess = flight_writer - flight_position - 24'd257;
+    // The flight position stands still from the cycle after the start, and
+    // the first grant is a cycle later still, so its next symbol count is
+    // ready for the check.
+    reg [15:0] flight_next_symbol;
+
+    always @(posedge clock) begin
+        flight_next_symbol <= flight_position[23:8] + 16'd1;
+    end
+
+    wire flight_same_symbol = flight_writer[23:8] == flight_position[23:8];
+    wire flight_following_symbol = flight_writer[23:8] == flight_next_symbol;
+    wire flight_behind = flight_writer[7:0] <= flight_position[7:0];
 
     always @(posedge clock) begin
         if (reset) begin
@@ -344,7 +364,7 @@ module usrx_reorder #(
 
     always @(posedge clock) begin
         if (|data_phase) begin
-            check_intact <= lag_excess[23];
+            check_intact <= flight_same_symbol | (flight_following_symbol & flight_behind);
         end
     end
 
