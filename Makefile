@@ -39,7 +39,9 @@ check-floorplan:
 		scripts/check_floorplan.tcl
 
 ci:
-	signoff run signoff/usrx.toml --only lock,design,bench
+	signoff run signoff/usrx.toml --only lock,design,bench,mutants
+	$(MAKE) four-state-reset
+	$(MAKE) divider-phase
 	$(MAKE) global-place
 	$(MAKE) early PLACED_DB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-floorplan PLACED_DB=$(RESULTS)/3_3_place_gp.odb

@@ -464,7 +464,7 @@ in order, at most one every eight core cycles, so a channel completes at most
 one word in 64 cycles.
 
 At a first symbol the front end reads the codes of minislots ``m`` and ``m+1``
-from the map registers and sets ``last`` when ``m`` is 255 or the two codes
+from the map registers, which answer two core cycles after a request, and sets ``last`` when ``m`` is 255 or the two codes
 differ. A map word has therefore been read once the first symbol has passed the
 last of its four minislots, and the word after it is read no earlier than
 that.
@@ -549,8 +549,8 @@ A user minislot gives two beats: lanes from positions 1, 2, 3 and 5, then 6 and
 7. The packer keeps an 8-beat queue, read by the clk_qtr output stage. The
 reorder hands a minislot to the equalizer only when the packer grants a credit
 of two beats, and a credit is returned when a beat leaves the queue. With a
-pipeline of about 20 core cycles from the hand-over to the packer, at most three
-minislots are in flight at full rate, so eight beats keep the equalizer busy
+pipeline of 24 core cycles from the hand-over to the first beat in the queue,
+at most three minislots are in flight at full rate, so eight beats keep the equalizer busy
 while the output drains one beat per clk_qtr cycle. When ``llr_ready`` is low
 the queue fills, credits run out and the reorder stops; the writers go on, and
 the slack before a word is overwritten is one symbol (20 us) less the reorder's

@@ -1,8 +1,10 @@
 // The demapper scales z and P by the user's LLR scale, then runs the max-log recursion
 // on the I and Q axes side by side, one level per stage, so level j of both axes is
-// ready in stage j. Every stage clamps the level finished one stage earlier into its
-// two slots, and the last stage clears the slots at and above the order, giving one
-// 60-bit lane per subcarrier. Error tokens pass through untouched.
+// ready j stages after level 0. An input stage gives every Booth tree its own copy of the
+// scale, and the scaled sums are finished in a low and a high half. Every level stage
+// clamps the level finished one stage earlier into its two slots, and the last stage clears
+// the slots at and above the order, giving one 60-bit lane per subcarrier. Error tokens
+// pass through untouched.
 module usrx_demapper (
     input             clock,
     input             reset,
@@ -20,15 +22,52 @@ module usrx_demapper (
     output reg [59:0] lane_data
 );
 
-    // stage 1: scale products, carry-save
     localparam SCALED_WIDTH = 40;
     localparam THRESHOLD_WIDTH = 36;
     localparam SCALE_ROWS = 6;
     localparam LEVELS = 6;
 
-    wire [8:0] scale = {1'b0, equalized_scale};
-    wire [28:0] power = {1'b0, equalized_power};
+    // stage 1: input registers, one scale per product
+    reg input_valid;
+    reg input_error;
+    reg [2:0] input_index;
+    reg [3:0] input_order;
+    reg [30:0] input_z_i;
+    reg [30:0] input_z_q;
+    reg [27:0] input_power;
 
+    always @(posedge clock) begin
+        if (reset) begin
+            input_valid <= 1'b0;
+        end else begin
+            input_valid <= equalized_valid;
+        end
+        if (equalized_valid) begin
+            input_error <= equalized_error;
+            input_index <= equalized_index;
+            input_order <= equalized_order;
+            input_z_i <= equalized_z_i;
+            input_z_q <= equalized_z_q;
+            input_power <= equalized_power;
+        end
+    end
+
+    reg [7:0] input_scale_i;
+    reg [7:0] input_scale_q;
+    reg [7:0] input_scale_threshold;
+
+    // The scale selects every Booth row of three trees, so each tree gets its own copy.
+    // The keep attribute stops synthesis from merging the copies.
+    (* keep *)
+    always @(posedge clock) begin
+        if (equalized_valid) begin
+            input_scale_i <= equalized_scale;
+            input_scale_q <= equalized_scale;
+            input_scale_threshold <= equalized_scale;
+        end
+    end
+
+    // stage 2: scale products, carry-save
     wire [SCALE_ROWS*SCALED_WIDTH-1:0] rows_scaled_i;
     wire [SCALE_ROWS*SCALED_WIDTH-1:0] rows_scaled_q;
     wire [SCALE_ROWS*THRESHOLD_WIDTH-1:0] rows_threshold;
@@ -39,8 +78,8 @@ module usrx_demapper (
         .WIDTH(SCALED_WIDTH),
         .NEGATE(0)
     ) u_rows_scaled_i (
-        .multiplicand(equalized_z_i),
-        .multiplier(scale),
+        .multiplicand(input_z_i),
+        .multiplier({1'b0, input_scale_i}),
         .rows(rows_scaled_i)
     );
 
@@ -50,8 +89,8 @@ module usrx_demapper (
         .WIDTH(SCALED_WIDTH),
         .NEGATE(0)
     ) u_rows_scaled_q (
-        .multiplicand(equalized_z_q),
-        .multiplier(scale),
+        .multiplicand(input_z_q),
+        .multiplier({1'b0, input_scale_q}),
         .rows(rows_scaled_q)
     );
 
@@ -61,8 +100,8 @@ module usrx_demapper (
         .WIDTH(THRESHOLD_WIDTH),
         .NEGATE(0)
     ) u_rows_threshold (
-        .multiplicand(power),
-        .multiplier(scale),
+        .multiplicand({1'b0, input_power}),
+        .multiplier({1'b0, input_scale_threshold}),
         .rows(rows_threshold)
     );
 
@@ -115,12 +154,12 @@ module usrx_demapper (
         if (reset) begin
             scale_valid <= 1'b0;
         end else begin
-            scale_valid <= equalized_valid;
+            scale_valid <= input_valid;
         end
-        if (equalized_valid) begin
-            scale_error <= equalized_error;
-            scale_index <= equalized_index;
-            scale_order <= equalized_order;
+        if (input_valid) begin
+            scale_error <= input_error;
+            scale_index <= input_index;
+            scale_order <= input_order;
             scale_sum_i <= scaled_sum_i;
             scale_carry_i <= scaled_carry_i;
             scale_sum_q <= scaled_sum_q;
@@ -130,12 +169,48 @@ module usrx_demapper (
         end
     end
 
-    // stage 2: v and T
-    wire [SCALED_WIDTH-1:0] scaled_i = scale_sum_i + scale_carry_i;
-    wire [SCALED_WIDTH-1:0] scaled_q = scale_sum_q + scale_carry_q;
-    wire [THRESHOLD_WIDTH-1:0] threshold = scale_threshold_sum + scale_threshold_carry;
+    // stage 3: v and T, carries out of the dropped bits
+    wire [20:0] scaled_low_i = {1'b0, scale_sum_i[19:0]} + {1'b0, scale_carry_i[19:0]};
+    wire [20:0] scaled_low_q = {1'b0, scale_sum_q[19:0]} + {1'b0, scale_carry_q[19:0]};
+    wire [16:0] threshold_low = {1'b0, scale_threshold_sum[15:0]} + {1'b0, scale_threshold_carry[15:0]};
 
-    // level j of the recursion lives in slice j, taken from the register of stage j + 2
+    reg low_valid;
+    reg low_error;
+    reg [2:0] low_index;
+    reg [3:0] low_order;
+    reg low_carry_i;
+    reg low_carry_q;
+    reg low_carry_threshold;
+    reg [19:0] low_sum_i;
+    reg [19:0] low_addend_i;
+    reg [19:0] low_sum_q;
+    reg [19:0] low_addend_q;
+    reg [19:0] low_threshold_sum;
+    reg [19:0] low_threshold_addend;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            low_valid <= 1'b0;
+        end else begin
+            low_valid <= scale_valid;
+        end
+        if (scale_valid) begin
+            low_error <= scale_error;
+            low_index <= scale_index;
+            low_order <= scale_order;
+            low_carry_i <= scaled_low_i[20];
+            low_carry_q <= scaled_low_q[20];
+            low_carry_threshold <= threshold_low[16];
+            low_sum_i <= scale_sum_i[39:20];
+            low_addend_i <= scale_carry_i[39:20];
+            low_sum_q <= scale_sum_q[39:20];
+            low_addend_q <= scale_carry_q[39:20];
+            low_threshold_sum <= scale_threshold_sum[35:16];
+            low_threshold_addend <= scale_threshold_carry[35:16];
+        end
+    end
+
+    // stage 4: v and T, kept bits
     wire [LEVELS-1:0] chain_valid;
     wire [LEVELS-1:0] chain_error;
     wire [LEVELS*3-1:0] chain_index;
@@ -157,15 +232,15 @@ module usrx_demapper (
         if (reset) begin
             level0_valid <= 1'b0;
         end else begin
-            level0_valid <= scale_valid;
+            level0_valid <= low_valid;
         end
-        if (scale_valid) begin
-            level0_error <= scale_error;
-            level0_index <= scale_index;
-            level0_order <= scale_order;
-            level0_i <= scaled_i[39:20];
-            level0_q <= scaled_q[39:20];
-            level0_threshold <= threshold[35:16];
+        if (low_valid) begin
+            level0_error <= low_error;
+            level0_index <= low_index;
+            level0_order <= low_order;
+            level0_i <= low_sum_i + low_addend_i + {19'd0, low_carry_i};
+            level0_q <= low_sum_q + low_addend_q + {19'd0, low_carry_q};
+            level0_threshold <= (low_threshold_sum + low_threshold_addend + {19'd0, low_carry_threshold}) >> 1;
         end
     end
 
@@ -190,18 +265,17 @@ module usrx_demapper (
         end
     endfunction
 
+    // T >>> j - |L| as one adder: L itself when L is negative, else its complement plus one
     function [19:0] next_level;
         input [19:0] threshold_shifted;
         input [19:0] level;
         begin
-            if (level[19])
-                next_level = threshold_shifted + level;
-            else
-                next_level = threshold_shifted - level;
+            next_level = threshold_shifted + (level ^ {20{~level[19]}}) + {19'd0, ~level[19]};
         end
     endfunction
 
-    // stages 3 to 7: recursion, one level each
+    // stages 5 to 9: recursion, one level each
+    // The threshold register of each level already holds T >> j, so the shift is wiring.
     genvar j;
     generate
         for (j = 1; j < LEVELS; j = j + 1) begin : gen_level
@@ -209,7 +283,6 @@ module usrx_demapper (
             wire [19:0] previous_i = chain_level_i[20*(j-1) +: 20];
             wire [19:0] previous_q = chain_level_q[20*(j-1) +: 20];
             wire [19:0] previous_threshold = chain_threshold[20*(j-1) +: 20];
-            wire [19:0] threshold_shifted = previous_threshold >> j;
 
             reg valid;
             reg error;
@@ -236,8 +309,8 @@ module usrx_demapper (
                     error <= chain_error[j-1];
                     index <= chain_index[3*(j-1) +: 3];
                     order <= chain_order[4*(j-1) +: 4];
-                    level_i <= next_level(threshold_shifted, previous_i);
-                    level_q <= next_level(threshold_shifted, previous_q);
+                    level_i <= next_level(previous_threshold, previous_i);
+                    level_q <= next_level(previous_threshold, previous_q);
                     llr <= llr_next;
                 end
             end
@@ -255,7 +328,7 @@ module usrx_demapper (
 
                 always @(posedge clock) begin
                     if (previous_valid)
-                        threshold_kept <= previous_threshold;
+                        threshold_kept <= previous_threshold >> 1;
                 end
 
                 assign chain_threshold[20*j +: 20] = threshold_kept;
@@ -264,7 +337,7 @@ module usrx_demapper (
         end
     endgenerate
 
-    // stage 8: last clamp, slots at and above the order cleared
+    // stage 10: last clamp, slots at and above the order cleared
     wire [3:0] last_order = chain_order[4*(LEVELS-1) +: 4];
     wire [3:0] slot_count = (last_order == 4'd0) ? 4'd1 : (last_order > 4'd12) ? 4'd12 : last_order;
     wire [59:0] last_llr = {clamp15(chain_level_q[20*(LEVELS-1) +: 20]),

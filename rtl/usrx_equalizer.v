@@ -1,8 +1,9 @@
 // The equalizer holds one minislot and sends its six data subcarriers (positions 1, 2, 3,
-// 5, 6 and 7) down a six-stage pipeline, one per cycle, so the pilots never enter it.
+// 5, 6 and 7) down a nine-stage pipeline, one per cycle, so the pilots never enter it.
 // Each subcarrier gets its own channel Hp from the estimate and slope, rotated by the
-// frequency offset, and leaves as z = y conj(Hr) with P = |Hr|^2 for the demapper.
-// An error descriptor takes one cycle and travels as a token, in order with the lanes.
+// frequency offset, and leaves as z = y conj(Hr) with P = |Hr|^2 for the demapper. Every
+// final add is split into a low and a high half in stages of their own, and an error
+// descriptor takes one cycle and travels as a token, in order with the lanes.
 module usrx_equalizer (
     input             clock,
     input             reset,
@@ -262,26 +263,20 @@ module usrx_equalizer (
         end
     end
 
-    // stage 4: rotation sum and sat14
-    function [13:0] saturate14;
-        input [16:0] value;
-        begin
-            if (value[16:13] == 4'b0000 || value[16:13] == 4'b1111)
-                saturate14 = value[13:0];
-            else
-                saturate14 = {value[16], {13{~value[16]}}};
-        end
-    endfunction
-
-    wire [ROTATION_WIDTH-1:0] rotated_i = stage3_sum_i + stage3_carry_i;
-    wire [ROTATION_WIDTH-1:0] rotated_q = stage3_sum_q + stage3_carry_q;
+    // stage 4: rotation sum, low half
+    wire [16:0] rotated_low_i = {1'b0, stage3_sum_i[15:0]} + {1'b0, stage3_carry_i[15:0]};
+    wire [16:0] rotated_low_q = {1'b0, stage3_sum_q[15:0]} + {1'b0, stage3_carry_q[15:0]};
 
     reg stage4_valid;
     reg stage4_error;
     reg [2:0] stage4_index;
     reg [31:0] stage4_y;
-    reg [13:0] stage4_hr_i;
-    reg [13:0] stage4_hr_q;
+    reg [2:0] stage4_low_i;
+    reg [2:0] stage4_low_q;
+    reg [14:0] stage4_sum_i;
+    reg [14:0] stage4_carry_i;
+    reg [14:0] stage4_sum_q;
+    reg [14:0] stage4_carry_q;
     reg [3:0] stage4_order;
     reg [7:0] stage4_scale;
 
@@ -295,20 +290,115 @@ module usrx_equalizer (
             stage4_error <= stage3_error;
             stage4_index <= stage3_index;
             stage4_y <= stage3_y;
-            stage4_hr_i <= saturate14(rotated_i[30:14]);
-            stage4_hr_q <= saturate14(rotated_q[30:14]);
+            stage4_low_i <= rotated_low_i[16:14];
+            stage4_low_q <= rotated_low_q[16:14];
+            stage4_sum_i <= stage3_sum_i[30:16];
+            stage4_carry_i <= stage3_carry_i[30:16];
+            stage4_sum_q <= stage3_sum_q[30:16];
+            stage4_carry_q <= stage3_carry_q[30:16];
             stage4_order <= stage3_order;
             stage4_scale <= stage3_scale;
         end
     end
 
-    // stage 5: z and P products, carry-save
+    // stage 5: rotation sum, high half
+    wire [14:0] rotated_high_i = stage4_sum_i + stage4_carry_i + {14'd0, stage4_low_i[2]};
+    wire [14:0] rotated_high_q = stage4_sum_q + stage4_carry_q + {14'd0, stage4_low_q[2]};
+
+    reg stage5_valid;
+    reg stage5_error;
+    reg [2:0] stage5_index;
+    reg [31:0] stage5_y;
+    reg [16:0] stage5_rotated_i;
+    reg [16:0] stage5_rotated_q;
+    reg [3:0] stage5_order;
+    reg [7:0] stage5_scale;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            stage5_valid <= 1'b0;
+        end else begin
+            stage5_valid <= stage4_valid;
+        end
+        if (stage4_valid) begin
+            stage5_error <= stage4_error;
+            stage5_index <= stage4_index;
+            stage5_y <= stage4_y;
+            stage5_rotated_i <= {rotated_high_i, stage4_low_i[1:0]};
+            stage5_rotated_q <= {rotated_high_q, stage4_low_q[1:0]};
+            stage5_order <= stage4_order;
+            stage5_scale <= stage4_scale;
+        end
+    end
+
+    // stage 6: sat14, one Hr and y register per product
+    function [13:0] saturate14;
+        input [16:0] value;
+        begin
+            if (value[16:13] == 4'b0000 || value[16:13] == 4'b1111)
+                saturate14 = value[13:0];
+            else
+                saturate14 = {value[16], {13{~value[16]}}};
+        end
+    endfunction
+
+    wire [13:0] hr_i = saturate14(stage5_rotated_i);
+    wire [13:0] hr_q = saturate14(stage5_rotated_q);
+
+    reg stage6_valid;
+    reg stage6_error;
+    reg [2:0] stage6_index;
+    reg [3:0] stage6_order;
+    reg [7:0] stage6_scale;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            stage6_valid <= 1'b0;
+        end else begin
+            stage6_valid <= stage5_valid;
+        end
+        if (stage5_valid) begin
+            stage6_error <= stage5_error;
+            stage6_index <= stage5_index;
+            stage6_order <= stage5_order;
+            stage6_scale <= stage5_scale;
+        end
+    end
+
+    reg [15:0] stage6_y_i_for_z_i;
+    reg [15:0] stage6_y_q_for_z_i;
+    reg [15:0] stage6_y_q_for_z_q;
+    reg [15:0] stage6_y_i_for_z_q;
+    reg [13:0] stage6_hr_i_for_z_i;
+    reg [13:0] stage6_hr_q_for_z_i;
+    reg [13:0] stage6_hr_i_for_z_q;
+    reg [13:0] stage6_hr_q_for_z_q;
+    reg [13:0] stage6_hr_i_for_power;
+    reg [13:0] stage6_hr_q_for_power;
+
+    // Each Booth recoder and row multiplexer gets its own copy of the operands, so no
+    // register drives more than one tree. The keep attribute stops synthesis from
+    // merging the copies back into one register.
+    (* keep *)
+    always @(posedge clock) begin
+        if (stage5_valid) begin
+            stage6_y_i_for_z_i <= stage5_y[15:0];
+            stage6_y_q_for_z_i <= stage5_y[31:16];
+            stage6_y_q_for_z_q <= stage5_y[31:16];
+            stage6_y_i_for_z_q <= stage5_y[15:0];
+            stage6_hr_i_for_z_i <= hr_i;
+            stage6_hr_q_for_z_i <= hr_q;
+            stage6_hr_i_for_z_q <= hr_i;
+            stage6_hr_q_for_z_q <= hr_q;
+            stage6_hr_i_for_power <= hr_i;
+            stage6_hr_q_for_power <= hr_q;
+        end
+    end
+
+    // stage 7: z and P products, carry-save
     localparam Z_WIDTH = 31;
     localparam POWER_WIDTH = 29;
     localparam PRODUCT_ROWS = 8;
-
-    wire [15:0] y_i = stage4_y[15:0];
-    wire [15:0] y_q = stage4_y[31:16];
 
     wire [PRODUCT_ROWS*Z_WIDTH-1:0] rows_yi_hri;
     wire [PRODUCT_ROWS*Z_WIDTH-1:0] rows_yq_hrq;
@@ -323,8 +413,8 @@ module usrx_equalizer (
         .WIDTH(Z_WIDTH),
         .NEGATE(0)
     ) u_rows_yi_hri (
-        .multiplicand(y_i),
-        .multiplier(stage4_hr_i),
+        .multiplicand(stage6_y_i_for_z_i),
+        .multiplier(stage6_hr_i_for_z_i),
         .rows(rows_yi_hri)
     );
 
@@ -334,8 +424,8 @@ module usrx_equalizer (
         .WIDTH(Z_WIDTH),
         .NEGATE(0)
     ) u_rows_yq_hrq (
-        .multiplicand(y_q),
-        .multiplier(stage4_hr_q),
+        .multiplicand(stage6_y_q_for_z_i),
+        .multiplier(stage6_hr_q_for_z_i),
         .rows(rows_yq_hrq)
     );
 
@@ -345,8 +435,8 @@ module usrx_equalizer (
         .WIDTH(Z_WIDTH),
         .NEGATE(0)
     ) u_rows_yq_hri (
-        .multiplicand(y_q),
-        .multiplier(stage4_hr_i),
+        .multiplicand(stage6_y_q_for_z_q),
+        .multiplier(stage6_hr_i_for_z_q),
         .rows(rows_yq_hri)
     );
 
@@ -356,8 +446,8 @@ module usrx_equalizer (
         .WIDTH(Z_WIDTH),
         .NEGATE(1)
     ) u_rows_yi_hrq (
-        .multiplicand(y_i),
-        .multiplier(stage4_hr_q),
+        .multiplicand(stage6_y_i_for_z_q),
+        .multiplier(stage6_hr_q_for_z_q),
         .rows(rows_yi_hrq_negated)
     );
 
@@ -367,8 +457,8 @@ module usrx_equalizer (
         .WIDTH(POWER_WIDTH),
         .NEGATE(0)
     ) u_rows_hri_squared (
-        .multiplicand(stage4_hr_i),
-        .multiplier(stage4_hr_i),
+        .multiplicand(stage6_hr_i_for_power),
+        .multiplier(stage6_hr_i_for_power),
         .rows(rows_hri_squared)
     );
 
@@ -378,8 +468,8 @@ module usrx_equalizer (
         .WIDTH(POWER_WIDTH),
         .NEGATE(0)
     ) u_rows_hrq_squared (
-        .multiplicand(stage4_hr_q),
-        .multiplier(stage4_hr_q),
+        .multiplicand(stage6_hr_q_for_power),
+        .multiplier(stage6_hr_q_for_power),
         .rows(rows_hrq_squared)
     );
 
@@ -417,55 +507,100 @@ module usrx_equalizer (
         .carry(power_carry)
     );
 
-    reg stage5_valid;
-    reg stage5_error;
-    reg [2:0] stage5_index;
-    reg [Z_WIDTH-1:0] stage5_sum_i;
-    reg [Z_WIDTH-1:0] stage5_carry_i;
-    reg [Z_WIDTH-1:0] stage5_sum_q;
-    reg [Z_WIDTH-1:0] stage5_carry_q;
-    reg [POWER_WIDTH-1:0] stage5_power_sum;
-    reg [POWER_WIDTH-1:0] stage5_power_carry;
-    reg [3:0] stage5_order;
-    reg [7:0] stage5_scale;
+    reg stage7_valid;
+    reg stage7_error;
+    reg [2:0] stage7_index;
+    reg [Z_WIDTH-1:0] stage7_sum_i;
+    reg [Z_WIDTH-1:0] stage7_carry_i;
+    reg [Z_WIDTH-1:0] stage7_sum_q;
+    reg [Z_WIDTH-1:0] stage7_carry_q;
+    reg [27:0] stage7_power_sum;
+    reg [27:0] stage7_power_carry;
+    reg [3:0] stage7_order;
+    reg [7:0] stage7_scale;
 
     always @(posedge clock) begin
         if (reset) begin
-            stage5_valid <= 1'b0;
+            stage7_valid <= 1'b0;
         end else begin
-            stage5_valid <= stage4_valid;
+            stage7_valid <= stage6_valid;
         end
-        if (stage4_valid) begin
-            stage5_error <= stage4_error;
-            stage5_index <= stage4_index;
-            stage5_sum_i <= z_sum_i;
-            stage5_carry_i <= z_carry_i;
-            stage5_sum_q <= z_sum_q;
-            stage5_carry_q <= z_carry_q;
-            stage5_power_sum <= power_sum;
-            stage5_power_carry <= power_carry;
-            stage5_order <= stage4_order;
-            stage5_scale <= stage4_scale;
+        if (stage6_valid) begin
+            stage7_error <= stage6_error;
+            stage7_index <= stage6_index;
+            stage7_sum_i <= z_sum_i;
+            stage7_carry_i <= z_carry_i;
+            stage7_sum_q <= z_sum_q;
+            stage7_carry_q <= z_carry_q;
+            stage7_power_sum <= power_sum[27:0];
+            stage7_power_carry <= power_carry[27:0];
+            stage7_order <= stage6_order;
+            stage7_scale <= stage6_scale;
         end
     end
 
-    // stage 6: z and P sums
-    wire [POWER_WIDTH-1:0] power = stage5_power_sum + stage5_power_carry;
+    // stage 8: z and P sums, low half
+    wire [16:0] z_low_i = {1'b0, stage7_sum_i[15:0]} + {1'b0, stage7_carry_i[15:0]};
+    wire [16:0] z_low_q = {1'b0, stage7_sum_q[15:0]} + {1'b0, stage7_carry_q[15:0]};
+    wire [14:0] power_low = {1'b0, stage7_power_sum[13:0]} + {1'b0, stage7_power_carry[13:0]};
+
+    reg stage8_valid;
+    reg stage8_error;
+    reg [2:0] stage8_index;
+    reg [16:0] stage8_low_i;
+    reg [16:0] stage8_low_q;
+    reg [14:0] stage8_power_low;
+    reg [14:0] stage8_sum_i;
+    reg [14:0] stage8_carry_i;
+    reg [14:0] stage8_sum_q;
+    reg [14:0] stage8_carry_q;
+    reg [13:0] stage8_power_sum;
+    reg [13:0] stage8_power_carry;
+    reg [3:0] stage8_order;
+    reg [7:0] stage8_scale;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            stage8_valid <= 1'b0;
+        end else begin
+            stage8_valid <= stage7_valid;
+        end
+        if (stage7_valid) begin
+            stage8_error <= stage7_error;
+            stage8_index <= stage7_index;
+            stage8_low_i <= z_low_i;
+            stage8_low_q <= z_low_q;
+            stage8_power_low <= power_low;
+            stage8_sum_i <= stage7_sum_i[30:16];
+            stage8_carry_i <= stage7_carry_i[30:16];
+            stage8_sum_q <= stage7_sum_q[30:16];
+            stage8_carry_q <= stage7_carry_q[30:16];
+            stage8_power_sum <= stage7_power_sum[27:14];
+            stage8_power_carry <= stage7_power_carry[27:14];
+            stage8_order <= stage7_order;
+            stage8_scale <= stage7_scale;
+        end
+    end
+
+    // stage 9: z and P sums, high half
+    wire [14:0] z_high_i = stage8_sum_i + stage8_carry_i + {14'd0, stage8_low_i[16]};
+    wire [14:0] z_high_q = stage8_sum_q + stage8_carry_q + {14'd0, stage8_low_q[16]};
+    wire [13:0] power_high = stage8_power_sum + stage8_power_carry + {13'd0, stage8_power_low[14]};
 
     always @(posedge clock) begin
         if (reset) begin
             equalized_valid <= 1'b0;
         end else begin
-            equalized_valid <= stage5_valid;
+            equalized_valid <= stage8_valid;
         end
-        if (stage5_valid) begin
-            equalized_error <= stage5_error;
-            equalized_index <= stage5_index;
-            equalized_z_i <= stage5_sum_i + stage5_carry_i;
-            equalized_z_q <= stage5_sum_q + stage5_carry_q;
-            equalized_power <= power[27:0];
-            equalized_order <= stage5_order;
-            equalized_scale <= stage5_scale;
+        if (stage8_valid) begin
+            equalized_error <= stage8_error;
+            equalized_index <= stage8_index;
+            equalized_z_i <= {z_high_i, stage8_low_i[15:0]};
+            equalized_z_q <= {z_high_q, stage8_low_q[15:0]};
+            equalized_power <= {power_high, stage8_power_low[13:0]};
+            equalized_order <= stage8_order;
+            equalized_scale <= stage8_scale;
         end
     end
 
