@@ -5,6 +5,7 @@ set qtr_period 10000
 set apb_period 10000
 set half_edges {1 2 3}
 set qtr_edges {1 2 3}
+set scan_share 0.4
 
 # test_mode holds every divider gate open, so clk_half and clk_qtr pass each
 # clk_core pulse and share its waveform.
