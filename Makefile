@@ -39,7 +39,7 @@ check-floorplan:
 		scripts/check_floorplan.tcl
 
 ci:
-	signoff run signoff/usrx.toml --only lock,design,bench,mutants
+	signoff run signoff/usrx.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) four-state-reset
 	$(MAKE) divider-phase
 	$(MAKE) global-place
@@ -51,3 +51,19 @@ four-state-reset:
 
 divider-phase:
 	scripts/divider_phase.sh
+
+# Trials on the placed database
+TRIAL_DIR ?= $(CURDIR)/build/trials
+orfs_value = $$($(ORFS) -s print-$(1) | sed 's/^$(1): //')
+TRIAL = USRX_PLACED_DB=$(PLACED_DB) USRX_TRIAL_DIR=$(TRIAL_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	USRX_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" \
+	openroad -no_init -no_splash -exit -threads 4
+
+.PHONY: route-trial cts-trial
+
+route-trial:
+	MIN_ROUTING_LAYER=$(call orfs_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call orfs_value,MAX_ROUTING_LAYER) \
+		MIN_CLK_ROUTING_LAYER=$(call orfs_value,MIN_CLK_ROUTING_LAYER) $(TRIAL) flow/route_trial.tcl
+
+cts-trial:
+	$(TRIAL) flow/cts_trial.tcl

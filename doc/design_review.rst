@@ -83,19 +83,23 @@ First review
      - serious
      - Each divider gate is a leaf driver hung from the core tap; no gate in
        series with a divider gate (divided registers are never clock gated).
-     - clock report from the routed database at SS and FF (not yet run)
+     - clock tree trial at placement (stock tree: mismatch up to 172 ps,
+       a miss); clock report from the routed database at SS and FF (not yet
+       run)
    * - R9
      - A buffered M5 trunk puts the east end near 420 ps of insertion.
      - serious
      - M7 trunk at double width and spacing with LVT buffers about every
        200 um and M6 taps; the specification budgets 315 ps.
-     - clock tree trial and routed clock report (not yet run)
+     - clock tree trial at placement (stock tree: 613 ps mean insertion on
+       clk_core, a miss); routed clock report (not yet run)
    * - R10
      - Turned R90 the estimate table's pins face the south core edge, and in
        any quarter turn its M4 supply stripes run parallel to M5.
      - minor
      - Superseded by C5: the table stands upright.
-     - floorplan check (macro orientation)
+     - floorplan check (macro orientation); routing trial of the table's
+       nets after the first placement (0 violations, grid connected)
    * - R11
      - About 258 LLR port registers on one leaf give 73 to 85 ps of clock
        slew against the 60 ps limit.
