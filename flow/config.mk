@@ -30,6 +30,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The platform's area script maps with map -B and gave 60 ps less setup miss
+# at placement than its speed script, for 2% more cell area.
+export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export USRX_CLOCK_GATE = ICGx1_ASAP7_75t_R

@@ -34,12 +34,6 @@ opt
 setundef -zero
 
 # Logic
-# The platform's ABC scripts have no {D}, so they ignore the clock target and
-# leave adders as ripple chains. Ours maps for delay against it.
-if { [env_var_exists_and_non_empty USRX_ABC_SCRIPT] } {
-  set script_index [expr {[lsearch -exact $abc_args -script] + 1}]
-  lset abc_args $script_index $::env(USRX_ABC_SCRIPT)
-}
 log_cmd abc {*}$abc_args
 splitnets
 opt_clean -purge
