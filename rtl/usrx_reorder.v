@@ -40,6 +40,7 @@ module usrx_reorder #(
     reg [CHANNELS*24-1:0] writer;
     reg [CHANNELS*16-1:0] writer_previous_symbol;
     reg [CHANNELS-1:0] restart;
+    reg restart_any;
 
     always @(posedge clock) begin
         writer <= writer_position;
@@ -48,8 +49,10 @@ module usrx_reorder #(
         end
         if (reset) begin
             restart <= {CHANNELS{1'b0}};
+            restart_any <= 1'b0;
         end else begin
             restart <= channel_restart;
+            restart_any <= |channel_restart;
         end
     end
 
@@ -267,10 +270,17 @@ module usrx_reorder #(
     wire [23:0] head_position = queue_position[queue_head];
     wire head_valid = queue_count != 3'd0;
     wire head_error = queue_error[queue_head];
-    wire head_drop = queue_drop[queue_head] | drop[head_channel];
+    wire head_drop = queue_drop[queue_head];
     wire result_user = result_data[87:81] != 7'h7f;
     wire slot_free = ~flight_active & ~minislot_valid;
-    wire start_free = slot_free & ~|restart_pending;
+
+    // The head's drop mark is read from queue_drop alone, so a drop reaches
+    // the head a cycle after it is raised and restart and the losses stay off
+    // the pop and result_ready path. Nothing starts in the cycle of a restart
+    // or an issue loss, so no result of the channel is used before its mark
+    // lands. A check loss needs no hold because its flight keeps the slot busy.
+    wire start_hold = restart_any | (act_valid & act_overrun);
+    wire start_free = slot_free & ~|restart_pending & ~start_hold;
 
     assign result_ready = head_valid & ~head_error & (head_drop | ~result_user | start_free);
     assign pop = head_valid & (head_error ? (head_drop | start_free) : (result_valid & result_ready));
