@@ -174,7 +174,7 @@ their registers answer with ``apb_pslverr``.
      - 1 while shifting
    * - scan_in, scan_out
      - in, out
-     - 20 each
+     - 24 each
      - clk_core, pclk
      - west
      - scan chains; chain 0 is the pclk chain

@@ -51,7 +51,7 @@ export MACRO_ROWS_HALO_Y = 2
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export USRX_SCAN_CHAINS = 20
+export USRX_SCAN_CHAINS = 24
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export PLACE_DENSITY = 0.55

@@ -32,8 +32,8 @@ module usrx #(
   output apb_pslverr,
   input test_mode,
   input scan_en,
-  input [19:0] scan_in,
-  output [19:0] scan_out
+  input [23:0] scan_in,
+  output [23:0] scan_out
 );
 
   // clocks and resets
@@ -447,6 +447,6 @@ module usrx #(
   );
 
   // Chains are stitched in the flow, which rewires these ports.
-  assign scan_out = 20'd0;
+  assign scan_out = 24'd0;
 
 endmodule

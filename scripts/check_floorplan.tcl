@@ -6,7 +6,7 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 set failures {}
 set target_utilization 52.0
 set core_height_min 172.0
-set chain_count 20
+set chain_count 24
 set chain_limit 1500
 set halo 2.0
 

@@ -47,7 +47,7 @@ module four_state_tb;
   reg [31:0] apb_pwdata;
   reg test_mode;
   reg scan_en;
-  reg [19:0] scan_in;
+  reg [23:0] scan_in;
 
   // outputs
   wire [1:0] div_phase;
@@ -62,7 +62,7 @@ module four_state_tb;
   wire [31:0] apb_prdata;
   wire apb_pready;
   wire apb_pslverr;
-  wire [19:0] scan_out;
+  wire [23:0] scan_out;
 
   usrx u_usrx (
     .clk_core(clk_core),
@@ -271,7 +271,7 @@ module four_state_tb;
     apb_pwdata = 32'd0;
     test_mode = 1'b0;
     scan_en = 1'b0;
-    scan_in = 20'd0;
+    scan_in = 24'd0;
     streaming = 1'b0;
     stream_count = 14'd0;
     apb_errors = 0;

@@ -68,9 +68,19 @@ set_output_delay {*}$apb_reference -max 5000 $apb_outputs
 set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
 ## Scan chains
-# Chain 0 holds the pclk flops and chains 1 to 19 the core-family flops.
-set scan_core_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
-set scan_core_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+# Chain 0 holds the pclk flops and every other chain the core-family flops.
+set scan_core_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+    if {[get_name $port] ne {scan_in[0]}} {
+        lappend scan_core_inputs $port
+    }
+}
+set scan_core_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+    if {[get_name $port] ne {scan_out[0]}} {
+        lappend scan_core_outputs $port
+    }
+}
 set_input_delay {*}$core_reference -max [expr {$scan_share * $core_period}] $scan_core_inputs
 set_input_delay {*}$core_reference -min 0 $scan_core_inputs
 set_output_delay {*}$core_reference -max [expr {$scan_share * $core_period}] $scan_core_outputs
