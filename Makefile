@@ -14,7 +14,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: cases synth floorplan global-place place early check-floorplan ci four-state-reset divider-phase
+.PHONY: cases synth floorplan global-place place early check-floorplan ci four-state-reset divider-phase scan-flush
 
 cases:
 	python3 model/make_cases.py
@@ -67,3 +67,6 @@ route-trial:
 
 cts-trial:
 	$(TRIAL) flow/cts_trial.tcl
+
+scan-flush:
+	scripts/scan_flush.sh $(PLACED_DB)

@@ -2,7 +2,8 @@ Runs
 ====
 
 One line per run of the flow. Slack and TNS are at SS in ns, from the flow's
-own reports at the stage reached; area is standard cells plus macros.
+own reports at the stage reached, with ideal clocks before a clock tree; area
+is standard cells plus macros.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +33,78 @@ own reports at the stage reached; area is standard cells plus macros.
      - detailed placement
      - -0.176
      - -14.13
-     - -0.017 (ideal clocks)
-     - routability 1.03 (no global route)
+     - -0.017
+     - routability 1.03
      - not run
      - 46,499
      - First placement of the full design
+   * - estimate table routing and grid trial
+     - 224ab4d
+     - detailed route of the table's 92 nets
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - Routing and power trial of the estimate table
+   * - clock tree trial
+     - 224ab4d
+     - clock tree on a copy
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Clock tree trial on the first placement
+   * - placement regions by unit
+     - 224ab4d
+     - resizer (detailed placement failed)
+     - -1.234
+     - -196.6
+     - 
+     - routability 1.26
+     - 
+     - 
+     - Placement regions by unit
+   * - speed script, re-pipelined RTL
+     - 9223651
+     - detailed placement
+     - -0.112
+     - -3.64
+     - -0.014
+     - 
+     - 
+     - 
+     - Synthesis mapping for 1 GHz
+   * - area script, re-pipelined RTL
+     - 9223651
+     - detailed placement
+     - -0.061
+     - -0.35
+     - -0.015
+     - 
+     - 
+     - 
+     - Synthesis mapping for 1 GHz
+   * - own delay script
+     - 9223651
+     - global placement (stopped)
+     - -0.144
+     - -1.55
+     - -0.014
+     - 
+     - 
+     - 
+     - Synthesis mapping for 1 GHz
+   * - area script, func scan budget 0.1
+     - fc7c5fa
+     - detailed placement
+     - -0.018
+     - -0.03
+     - -0.015
+     - 
+     - 
+     - 46,904
+     - Placement of the re-pipelined design

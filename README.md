@@ -15,38 +15,26 @@ The picture is the first placement (commit 224ab4d), 691 x 174 um.
 
 ## Targets and results
 
-Figures are from the runs named in `runs/runs.rst`; the flow figures come
-from commit 224ab4d, the bench figures from commit 8bc112d.
+Flow figures are from the placement of commit 85e078f (20 scan chains, before
+the change to 24); bench, coverage and mutant figures from commit a7412f9. Each
+figure's run is in `runs/runs.rst`.
 
-| Target | Specification | Measured | Where |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 819.0 M subcarriers/s | 819.2 | bench run `workload` |
-| clk_core setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | -0.176 ns at placement, ideal clocks | first placement |
+| clk_core setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | -17.5 ps (TNS -27 ps) at detailed placement, ideal clocks | placement with the area script |
 | Hold at SS and FF | slack >= 0 | not yet (no clock tree) | |
-| Cells | about 50,000 planned, ceiling 100,000 | 102,501 (95,584 without buffers and ties) | first synthesis |
-| SLVT share | at most 32% | 12.3% of cells after synthesis | first synthesis |
-| Outline | 4:1, long edges north and south | 689.0 x 172.3 um core | first placement |
-| Starting utilization | 52% | 39.2% (miss: upright estimate table sets the height) | first placement |
-| Skew, insertion, root-to-divided mismatch | 80 ps, 350/420 ps, 80 ps | not yet | |
+| Cells | 100,000 ceiling (50,000 first planned) | 119,937 (114,401 without buffers and ties) | synthesis mapping |
+| SLVT share | at most 32% | 8.5% of cells after synthesis | synthesis mapping |
+| Outline | 4:1, long edges north and south | 689.0 x 172.3 um core | placement |
+| Starting utilization | 52% | 39.7% (miss: the upright estimate table sets the height) | placement |
+| Insertion delay | 350 ps core, 420 ps divided | 613 / 668 / 673 ps mean (stock tree, a miss) | clock tree trial |
+| Skew | 80 ps | 272 ps on clk_core (stock tree, a miss) | clock tree trial |
+| Root-to-divided mismatch | 80 ps | up to 172 ps (stock tree, a miss) | clock tree trial |
 | Static IR drop | 2.5% per rail | not yet | |
-| Routing layers | signals M1 to M7, power M8 and M9 | set in the flow | |
-
-## What is closed and what is open
-
-Closed: the specification, interface and review documents; the full RTL with
-`CHANNELS` 8; the reference model and eleven generated test cases; the
-testbench, whose eleven runs pass under `signoff run --only bench`; the
-mutant check (`--only mutants` passes its bars); the own four-state reset and
-divider phase checks; constraints for the `func` and `shift` modes; the flow
-through detailed placement with the project's floorplan, macro, pin, power
-grid and scan scripts.
-
-Open: timing closure (placement misses by 176 ps before the fixes in
-progress), the clock tree, routing, GDS and every layout and timing check of
-sign-off, coverage, gate-level simulation, scan flush, the clock report, IR
-drop, and the hand-off views. The block is not signed off. The design is
-flat, so flat timing across a hierarchy does not apply. `signoff/pending`
-lists what fails with its figure.
+| Routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 set in the flow; estimate table nets routed clean | routing trial |
+| Coverage | 90% of lines and branches | 98.7% and 98.4% | coverage |
+| Mutants | 26 of 30, 14 of 20 in control | passes; one survivor (queue admission delay) | mutant check |
 
 ## Running it
 
