@@ -549,7 +549,7 @@ A user minislot gives two beats: lanes from positions 1, 2, 3 and 5, then 6 and
 7. The packer keeps an 8-beat queue, read by the clk_qtr output stage. The
 reorder hands a minislot to the equalizer only when the packer grants a credit
 of two beats, and a credit is returned when a beat leaves the queue. With a
-pipeline of 24 core cycles from the hand-over to the first beat in the queue,
+pipeline of 25 core cycles from the hand-over to the first beat in the queue,
 at most three minislots are in flight at full rate, so eight beats keep the equalizer busy
 while the output drains one beat per clk_qtr cycle. When ``llr_ready`` is low
 the queue fills, credits run out and the reorder stops; the writers go on, and

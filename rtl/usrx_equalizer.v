@@ -1,9 +1,10 @@
 // The equalizer holds one minislot and sends its six data subcarriers (positions 1, 2, 3,
-// 5, 6 and 7) down a nine-stage pipeline, one per cycle, so the pilots never enter it.
+// 5, 6 and 7) down a ten-stage pipeline, one per cycle, so the pilots never enter it.
 // Each subcarrier gets its own channel Hp from the estimate and slope, rotated by the
-// frequency offset, and leaves as z = y conj(Hr) with P = |Hr|^2 for the demapper. Every
-// final add is split into a low and a high half in stages of their own, and an error
-// descriptor takes one cycle and travels as a token, in order with the lanes.
+// frequency offset, and leaves as z = y conj(Hr) with P = |Hr|^2 for the demapper. The z
+// and P carry-save trees span two stages, every final add is split into a low and a high
+// half in stages of their own, and an error descriptor takes one cycle and travels as a
+// token, in order with the lanes.
 module usrx_equalizer (
     input             clock,
     input             reset,
@@ -395,10 +396,15 @@ module usrx_equalizer (
         end
     end
 
-    // stage 7: z and P products, carry-save
+    // stage 7: z and P products, first half of the carry-save trees
+    // The first six rows of each product and the last two rows of both products reduce
+    // to a sum and carry each, so stage 8 takes six rows. P is formed modulo 2^28, the
+    // width of equalized_power, which holds the largest |Hr|^2 of 2^27.
     localparam Z_WIDTH = 31;
-    localparam POWER_WIDTH = 29;
+    localparam POWER_WIDTH = 28;
     localparam PRODUCT_ROWS = 8;
+    localparam LOWER_ROWS = 6;
+    localparam PARTIAL_ROWS = 6;
 
     wire [PRODUCT_ROWS*Z_WIDTH-1:0] rows_yi_hri;
     wire [PRODUCT_ROWS*Z_WIDTH-1:0] rows_yq_hrq;
@@ -473,49 +479,100 @@ module usrx_equalizer (
         .rows(rows_hrq_squared)
     );
 
-    wire [Z_WIDTH-1:0] z_sum_i;
-    wire [Z_WIDTH-1:0] z_carry_i;
-    wire [Z_WIDTH-1:0] z_sum_q;
-    wire [Z_WIDTH-1:0] z_carry_q;
-    wire [POWER_WIDTH-1:0] power_sum;
-    wire [POWER_WIDTH-1:0] power_carry;
+    wire [PARTIAL_ROWS*Z_WIDTH-1:0] partial_i;
+    wire [PARTIAL_ROWS*Z_WIDTH-1:0] partial_q;
+    wire [PARTIAL_ROWS*POWER_WIDTH-1:0] partial_power;
 
+    // z_i halves
     usrx_carry_save #(
-        .ROWS(2*PRODUCT_ROWS),
+        .ROWS(LOWER_ROWS),
         .WIDTH(Z_WIDTH)
-    ) u_z_tree_i (
-        .rows({rows_yq_hrq, rows_yi_hri}),
-        .sum(z_sum_i),
-        .carry(z_carry_i)
+    ) u_z_lower_yi_hri (
+        .rows(rows_yi_hri[LOWER_ROWS*Z_WIDTH-1:0]),
+        .sum(partial_i[0*Z_WIDTH +: Z_WIDTH]),
+        .carry(partial_i[1*Z_WIDTH +: Z_WIDTH])
     );
 
     usrx_carry_save #(
-        .ROWS(2*PRODUCT_ROWS),
+        .ROWS(LOWER_ROWS),
         .WIDTH(Z_WIDTH)
-    ) u_z_tree_q (
-        .rows({rows_yi_hrq_negated, rows_yq_hri}),
-        .sum(z_sum_q),
-        .carry(z_carry_q)
+    ) u_z_lower_yq_hrq (
+        .rows(rows_yq_hrq[LOWER_ROWS*Z_WIDTH-1:0]),
+        .sum(partial_i[2*Z_WIDTH +: Z_WIDTH]),
+        .carry(partial_i[3*Z_WIDTH +: Z_WIDTH])
     );
 
     usrx_carry_save #(
-        .ROWS(2*PRODUCT_ROWS),
+        .ROWS(2*(PRODUCT_ROWS-LOWER_ROWS)),
+        .WIDTH(Z_WIDTH)
+    ) u_z_upper_i (
+        .rows({rows_yq_hrq[PRODUCT_ROWS*Z_WIDTH-1:LOWER_ROWS*Z_WIDTH], rows_yi_hri[PRODUCT_ROWS*Z_WIDTH-1:LOWER_ROWS*Z_WIDTH]}),
+        .sum(partial_i[4*Z_WIDTH +: Z_WIDTH]),
+        .carry(partial_i[5*Z_WIDTH +: Z_WIDTH])
+    );
+
+    // z_q halves
+    usrx_carry_save #(
+        .ROWS(LOWER_ROWS),
+        .WIDTH(Z_WIDTH)
+    ) u_z_lower_yq_hri (
+        .rows(rows_yq_hri[LOWER_ROWS*Z_WIDTH-1:0]),
+        .sum(partial_q[0*Z_WIDTH +: Z_WIDTH]),
+        .carry(partial_q[1*Z_WIDTH +: Z_WIDTH])
+    );
+
+    usrx_carry_save #(
+        .ROWS(LOWER_ROWS),
+        .WIDTH(Z_WIDTH)
+    ) u_z_lower_yi_hrq (
+        .rows(rows_yi_hrq_negated[LOWER_ROWS*Z_WIDTH-1:0]),
+        .sum(partial_q[2*Z_WIDTH +: Z_WIDTH]),
+        .carry(partial_q[3*Z_WIDTH +: Z_WIDTH])
+    );
+
+    usrx_carry_save #(
+        .ROWS(2*(PRODUCT_ROWS-LOWER_ROWS)),
+        .WIDTH(Z_WIDTH)
+    ) u_z_upper_q (
+        .rows({rows_yi_hrq_negated[PRODUCT_ROWS*Z_WIDTH-1:LOWER_ROWS*Z_WIDTH], rows_yq_hri[PRODUCT_ROWS*Z_WIDTH-1:LOWER_ROWS*Z_WIDTH]}),
+        .sum(partial_q[4*Z_WIDTH +: Z_WIDTH]),
+        .carry(partial_q[5*Z_WIDTH +: Z_WIDTH])
+    );
+
+    // P halves
+    usrx_carry_save #(
+        .ROWS(LOWER_ROWS),
         .WIDTH(POWER_WIDTH)
-    ) u_power_tree (
-        .rows({rows_hrq_squared, rows_hri_squared}),
-        .sum(power_sum),
-        .carry(power_carry)
+    ) u_power_lower_hri (
+        .rows(rows_hri_squared[LOWER_ROWS*POWER_WIDTH-1:0]),
+        .sum(partial_power[0*POWER_WIDTH +: POWER_WIDTH]),
+        .carry(partial_power[1*POWER_WIDTH +: POWER_WIDTH])
+    );
+
+    usrx_carry_save #(
+        .ROWS(LOWER_ROWS),
+        .WIDTH(POWER_WIDTH)
+    ) u_power_lower_hrq (
+        .rows(rows_hrq_squared[LOWER_ROWS*POWER_WIDTH-1:0]),
+        .sum(partial_power[2*POWER_WIDTH +: POWER_WIDTH]),
+        .carry(partial_power[3*POWER_WIDTH +: POWER_WIDTH])
+    );
+
+    usrx_carry_save #(
+        .ROWS(2*(PRODUCT_ROWS-LOWER_ROWS)),
+        .WIDTH(POWER_WIDTH)
+    ) u_power_upper (
+        .rows({rows_hrq_squared[PRODUCT_ROWS*POWER_WIDTH-1:LOWER_ROWS*POWER_WIDTH], rows_hri_squared[PRODUCT_ROWS*POWER_WIDTH-1:LOWER_ROWS*POWER_WIDTH]}),
+        .sum(partial_power[4*POWER_WIDTH +: POWER_WIDTH]),
+        .carry(partial_power[5*POWER_WIDTH +: POWER_WIDTH])
     );
 
     reg stage7_valid;
     reg stage7_error;
     reg [2:0] stage7_index;
-    reg [Z_WIDTH-1:0] stage7_sum_i;
-    reg [Z_WIDTH-1:0] stage7_carry_i;
-    reg [Z_WIDTH-1:0] stage7_sum_q;
-    reg [Z_WIDTH-1:0] stage7_carry_q;
-    reg [27:0] stage7_power_sum;
-    reg [27:0] stage7_power_carry;
+    reg [PARTIAL_ROWS*Z_WIDTH-1:0] stage7_partial_i;
+    reg [PARTIAL_ROWS*Z_WIDTH-1:0] stage7_partial_q;
+    reg [PARTIAL_ROWS*POWER_WIDTH-1:0] stage7_partial_power;
     reg [3:0] stage7_order;
     reg [7:0] stage7_scale;
 
@@ -528,34 +585,58 @@ module usrx_equalizer (
         if (stage6_valid) begin
             stage7_error <= stage6_error;
             stage7_index <= stage6_index;
-            stage7_sum_i <= z_sum_i;
-            stage7_carry_i <= z_carry_i;
-            stage7_sum_q <= z_sum_q;
-            stage7_carry_q <= z_carry_q;
-            stage7_power_sum <= power_sum[27:0];
-            stage7_power_carry <= power_carry[27:0];
+            stage7_partial_i <= partial_i;
+            stage7_partial_q <= partial_q;
+            stage7_partial_power <= partial_power;
             stage7_order <= stage6_order;
             stage7_scale <= stage6_scale;
         end
     end
 
-    // stage 8: z and P sums, low half
-    wire [16:0] z_low_i = {1'b0, stage7_sum_i[15:0]} + {1'b0, stage7_carry_i[15:0]};
-    wire [16:0] z_low_q = {1'b0, stage7_sum_q[15:0]} + {1'b0, stage7_carry_q[15:0]};
-    wire [14:0] power_low = {1'b0, stage7_power_sum[13:0]} + {1'b0, stage7_power_carry[13:0]};
+    // stage 8: second half of the carry-save trees
+    wire [Z_WIDTH-1:0] z_sum_i;
+    wire [Z_WIDTH-1:0] z_carry_i;
+    wire [Z_WIDTH-1:0] z_sum_q;
+    wire [Z_WIDTH-1:0] z_carry_q;
+    wire [POWER_WIDTH-1:0] power_sum;
+    wire [POWER_WIDTH-1:0] power_carry;
+
+    usrx_carry_save #(
+        .ROWS(PARTIAL_ROWS),
+        .WIDTH(Z_WIDTH)
+    ) u_z_tree_i (
+        .rows(stage7_partial_i),
+        .sum(z_sum_i),
+        .carry(z_carry_i)
+    );
+
+    usrx_carry_save #(
+        .ROWS(PARTIAL_ROWS),
+        .WIDTH(Z_WIDTH)
+    ) u_z_tree_q (
+        .rows(stage7_partial_q),
+        .sum(z_sum_q),
+        .carry(z_carry_q)
+    );
+
+    usrx_carry_save #(
+        .ROWS(PARTIAL_ROWS),
+        .WIDTH(POWER_WIDTH)
+    ) u_power_tree (
+        .rows(stage7_partial_power),
+        .sum(power_sum),
+        .carry(power_carry)
+    );
 
     reg stage8_valid;
     reg stage8_error;
     reg [2:0] stage8_index;
-    reg [16:0] stage8_low_i;
-    reg [16:0] stage8_low_q;
-    reg [14:0] stage8_power_low;
-    reg [14:0] stage8_sum_i;
-    reg [14:0] stage8_carry_i;
-    reg [14:0] stage8_sum_q;
-    reg [14:0] stage8_carry_q;
-    reg [13:0] stage8_power_sum;
-    reg [13:0] stage8_power_carry;
+    reg [Z_WIDTH-1:0] stage8_sum_i;
+    reg [Z_WIDTH-1:0] stage8_carry_i;
+    reg [Z_WIDTH-1:0] stage8_sum_q;
+    reg [Z_WIDTH-1:0] stage8_carry_q;
+    reg [POWER_WIDTH-1:0] stage8_power_sum;
+    reg [POWER_WIDTH-1:0] stage8_power_carry;
     reg [3:0] stage8_order;
     reg [7:0] stage8_scale;
 
@@ -568,39 +649,79 @@ module usrx_equalizer (
         if (stage7_valid) begin
             stage8_error <= stage7_error;
             stage8_index <= stage7_index;
-            stage8_low_i <= z_low_i;
-            stage8_low_q <= z_low_q;
-            stage8_power_low <= power_low;
-            stage8_sum_i <= stage7_sum_i[30:16];
-            stage8_carry_i <= stage7_carry_i[30:16];
-            stage8_sum_q <= stage7_sum_q[30:16];
-            stage8_carry_q <= stage7_carry_q[30:16];
-            stage8_power_sum <= stage7_power_sum[27:14];
-            stage8_power_carry <= stage7_power_carry[27:14];
+            stage8_sum_i <= z_sum_i;
+            stage8_carry_i <= z_carry_i;
+            stage8_sum_q <= z_sum_q;
+            stage8_carry_q <= z_carry_q;
+            stage8_power_sum <= power_sum;
+            stage8_power_carry <= power_carry;
             stage8_order <= stage7_order;
             stage8_scale <= stage7_scale;
         end
     end
 
-    // stage 9: z and P sums, high half
-    wire [14:0] z_high_i = stage8_sum_i + stage8_carry_i + {14'd0, stage8_low_i[16]};
-    wire [14:0] z_high_q = stage8_sum_q + stage8_carry_q + {14'd0, stage8_low_q[16]};
-    wire [13:0] power_high = stage8_power_sum + stage8_power_carry + {13'd0, stage8_power_low[14]};
+    // stage 9: z and P sums, low half
+    wire [16:0] z_low_i = {1'b0, stage8_sum_i[15:0]} + {1'b0, stage8_carry_i[15:0]};
+    wire [16:0] z_low_q = {1'b0, stage8_sum_q[15:0]} + {1'b0, stage8_carry_q[15:0]};
+    wire [14:0] power_low = {1'b0, stage8_power_sum[13:0]} + {1'b0, stage8_power_carry[13:0]};
+
+    reg stage9_valid;
+    reg stage9_error;
+    reg [2:0] stage9_index;
+    reg [16:0] stage9_low_i;
+    reg [16:0] stage9_low_q;
+    reg [14:0] stage9_power_low;
+    reg [14:0] stage9_sum_i;
+    reg [14:0] stage9_carry_i;
+    reg [14:0] stage9_sum_q;
+    reg [14:0] stage9_carry_q;
+    reg [13:0] stage9_power_sum;
+    reg [13:0] stage9_power_carry;
+    reg [3:0] stage9_order;
+    reg [7:0] stage9_scale;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            stage9_valid <= 1'b0;
+        end else begin
+            stage9_valid <= stage8_valid;
+        end
+        if (stage8_valid) begin
+            stage9_error <= stage8_error;
+            stage9_index <= stage8_index;
+            stage9_low_i <= z_low_i;
+            stage9_low_q <= z_low_q;
+            stage9_power_low <= power_low;
+            stage9_sum_i <= stage8_sum_i[30:16];
+            stage9_carry_i <= stage8_carry_i[30:16];
+            stage9_sum_q <= stage8_sum_q[30:16];
+            stage9_carry_q <= stage8_carry_q[30:16];
+            stage9_power_sum <= stage8_power_sum[27:14];
+            stage9_power_carry <= stage8_power_carry[27:14];
+            stage9_order <= stage8_order;
+            stage9_scale <= stage8_scale;
+        end
+    end
+
+    // stage 10: z and P sums, high half
+    wire [14:0] z_high_i = stage9_sum_i + stage9_carry_i + {14'd0, stage9_low_i[16]};
+    wire [14:0] z_high_q = stage9_sum_q + stage9_carry_q + {14'd0, stage9_low_q[16]};
+    wire [13:0] power_high = stage9_power_sum + stage9_power_carry + {13'd0, stage9_power_low[14]};
 
     always @(posedge clock) begin
         if (reset) begin
             equalized_valid <= 1'b0;
         end else begin
-            equalized_valid <= stage8_valid;
+            equalized_valid <= stage9_valid;
         end
-        if (stage8_valid) begin
-            equalized_error <= stage8_error;
-            equalized_index <= stage8_index;
-            equalized_z_i <= {z_high_i, stage8_low_i[15:0]};
-            equalized_z_q <= {z_high_q, stage8_low_q[15:0]};
-            equalized_power <= {power_high, stage8_power_low[13:0]};
-            equalized_order <= stage8_order;
-            equalized_scale <= stage8_scale;
+        if (stage9_valid) begin
+            equalized_error <= stage9_error;
+            equalized_index <= stage9_index;
+            equalized_z_i <= {z_high_i, stage9_low_i[15:0]};
+            equalized_z_q <= {z_high_q, stage9_low_q[15:0]};
+            equalized_power <= {power_high, stage9_power_low[13:0]};
+            equalized_order <= stage9_order;
+            equalized_scale <= stage9_scale;
         end
     end
 

@@ -24,19 +24,35 @@ module usrx_llr_packer (
 );
 
     // credits
-    reg [3:0] reserve_pointer;
-    wire [3:0] reserve_next = reserve_pointer + (minislot_accept ? (descriptor_error ? 4'd1 : 4'd2) : 4'd0);
-    wire [3:0] outstanding = reserve_next - queue_read_pointer;
+    // free_beats counts the queue entries neither filled nor reserved, and credit_grant
+    // always equals free_beats >= 2. The grant is chosen among three compares made before
+    // the hand-over is known, so minislot_accept only drives a multiplexer into it.
+    reg [3:0] free_beats;
+    reg [3:0] read_pointer_seen;
+    wire beat_popped = queue_read_pointer != read_pointer_seen;
+    wire [3:0] free_after_pop = free_beats + {3'd0, beat_popped};
+    wire [3:0] reserved_beats = minislot_accept ? (descriptor_error ? 4'd1 : 4'd2) : 4'd0;
+    wire grant_without_accept = free_after_pop >= 4'd2;
+    wire grant_after_error = free_after_pop >= 4'd3;
+    wire grant_after_minislot = free_after_pop >= 4'd4;
 
-    // Both pointers follow the read pointer in reset, so the output stage sees an empty
-    // queue from the first reset edge even while its own reset is still on its way.
+    // The seen pointer, like the write pointer below, follows the read pointer in reset,
+    // so the output stage sees an empty queue and the credits see no pop from the first
+    // reset edge even while the output stage's own reset is still on its way.
     always @(posedge clock) begin
         if (reset) begin
-            reserve_pointer <= queue_read_pointer;
+            free_beats <= 4'd8;
+            read_pointer_seen <= queue_read_pointer;
             credit_grant <= 1'b0;
         end else begin
-            reserve_pointer <= reserve_next;
-            credit_grant <= (outstanding <= 4'd6);
+            free_beats <= free_after_pop - reserved_beats;
+            read_pointer_seen <= queue_read_pointer;
+            if (~minislot_accept)
+                credit_grant <= grant_without_accept;
+            else if (descriptor_error)
+                credit_grant <= grant_after_error;
+            else
+                credit_grant <= grant_after_minislot;
         end
     end
 
