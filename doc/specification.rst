@@ -628,7 +628,7 @@ Scan and clock gating
 Full scan. Flip-flops are swapped for SDFH by a database script after the
 floorplan and stitched by location after global placement into 24 chains: chain
 0 holds the pclk flops (about 90), chains 1 to 23 the core-family flops (about
-30,600, so 1,330 each).
+31,000, so about 1,350 each).
 No chain ends on a synchronizer's first stage. Functional clock gates are
 inferred by synthesis on clk_core registers where an enable covers eight or more
 bits, with ``scan_en`` on their SE pins.

@@ -40,4 +40,7 @@ of a database: with one SI connection moved to skip a flop
 (``... is on no scan chain``) and with one flop's SE tied low
 (``chain 11: X on scan_out[11] in 115 cycles after the flush``).
 
+Third run, on the placement of commit 4329eaa: PASS in 161 s, 24 chains of
+1,348 or 1,349 core flops and the 92-flop pclk chain (31,116 flops in all).
+
 Not covered: capture cycles and ATPG; the check shifts only.

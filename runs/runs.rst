@@ -108,3 +108,33 @@ is standard cells plus macros.
      - 
      - 46,904
      - Placement of the re-pipelined design
+   * - area script, 24 chains, reorder restart fix
+     - a7412f9
+     - detailed placement
+     - -0.069
+     - -0.53
+     - -0.015
+     - routability 1.02
+     - 
+     - 47,052
+     - Placement of the re-pipelined design
+   * - stock clock tree and global route
+     - a7412f9
+     - global route
+     - -1.639
+     - -147.2
+     - -1.263
+     - 0
+     - not run
+     - 
+     - Stock clock tree and global route
+   * - equalizer z and P over two stages, credit count
+     - 4329eaa
+     - detailed placement
+     - -0.044
+     - -0.10
+     - -0.014
+     - routability 1.02
+     - 
+     - 47,220
+     - Placement of the re-pipelined design

@@ -11,28 +11,29 @@ about 100,000 cells and ten SRAMs.
 
 ![Placed block: symbol buffers along the north edge, the upright estimate table in the middle, map registers (orange), table unit (green), reorder (pink), equalizer (red), LLR output (blue); grey is logic whose names synthesis flattened](doc/images/usrx_placed.png)
 
-The picture is the first placement (commit 224ab4d), 691 x 174 um.
+The picture is the placement of commit 4329eaa, 691 x 174 um.
 
 ## Targets and results
 
-Flow figures are from the placement of commit 85e078f (20 scan chains, before
-the change to 24); bench, coverage and mutant figures from commit a7412f9. Each
-figure's run is in `runs/runs.rst`.
+Flow, bench, coverage and mutant figures are from commit 4329eaa, except the
+clock tree and routing trials, which ran on earlier placements as their
+records say. Each figure's run is in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 819.0 M subcarriers/s | 819.2 | bench run `workload` |
-| clk_core setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | -17.5 ps (TNS -27 ps) at detailed placement, ideal clocks | placement with the area script |
+| Setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | -43.9 ps (TNS -98 ps) at detailed placement, ideal clocks | placement of the re-pipelined design |
 | Hold at SS and FF | slack >= 0 | not yet (no clock tree) | |
-| Cells | 100,000 ceiling (50,000 first planned) | 119,937 (114,401 without buffers and ties) | synthesis mapping |
-| SLVT share | at most 32% | 8.5% of cells after synthesis | synthesis mapping |
+| Cells | 100,000 ceiling (50,000 first planned) | 119,772 (114,214 without buffers and ties) | placement of the re-pipelined design |
+| SLVT share | at most 32% | 8.0% of cells after synthesis | placement of the re-pipelined design |
 | Outline | 4:1, long edges north and south | 689.0 x 172.3 um core | placement |
-| Starting utilization | 52% | 39.7% (miss: the upright estimate table sets the height) | placement |
+| Starting utilization | 52% | 39.8% (miss: the upright estimate table sets the height) | placement of the re-pipelined design |
 | Insertion delay | 350 ps core, 420 ps divided | 613 / 668 / 673 ps mean (stock tree, a miss) | clock tree trial |
+| Scan | chains of about 1,500 flops at most | 24 chains, 1,348 or 1,349 flops each (92 on pclk), flush passes | scan flush |
 | Skew | 80 ps | 272 ps on clk_core (stock tree, a miss) | clock tree trial |
 | Root-to-divided mismatch | 80 ps | up to 172 ps (stock tree, a miss) | clock tree trial |
 | Static IR drop | 2.5% per rail | not yet | |
-| Routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 set in the flow; estimate table nets routed clean | routing trial |
+| Routing layers | signals M1 to M7, power M8 and M9 | M2 to M7; global route without overflow (12.9% of capacity) | stock clock tree and global route |
 | Coverage | 90% of lines and branches | 98.7% and 98.4% | coverage |
 | Mutants | 26 of 30, 14 of 20 in control | passes; one survivor (queue admission delay) | mutant check |
 
