@@ -458,4 +458,5 @@ Resets alone
      - The APB protocol side is reset: ``apb_pready`` and ``apb_pslverr`` low.
        A write whose request the core side had already taken (about three
        core cycles after the request's synchronizer sees it) is completed
-       there; its response is dropped. The core side and its registers are not affected.
+       there; its response is dropped. The core side and its registers are
+       not affected.

@@ -128,8 +128,8 @@ Divider phase
 
 The phase ``ph(u)`` of core cycle ``u`` is a number from 0 to 3. Cycle ``u``
 starts with a clk_half edge when ``ph(u)`` is 0 or 2 and with a clk_qtr edge
-when ``ph(u)`` is 0. Normally ``ph(u+1) = (ph(u) + 1) mod 4``. The ``div_phase`` port shows ``ph(u)`` during
-cycle ``u``.
+when ``ph(u)`` is 0. Normally ``ph(u+1) = (ph(u) + 1) mod 4``. The
+``div_phase`` port shows ``ph(u)`` during cycle ``u``.
 
 We number core cycles by the rising edge that starts them. The clocking unit
 samples ``div_sync`` at every edge. A rise of ``div_sync`` first sampled at edge
@@ -464,10 +464,10 @@ in order, at most one every eight core cycles, so a channel completes at most
 one word in 64 cycles.
 
 At a first symbol the front end reads the codes of minislots ``m`` and ``m+1``
-from the map registers, which answer two core cycles after a request, and sets ``last`` when ``m`` is 255 or the two codes
-differ. A map word has therefore been read once the first symbol has passed the
-last of its four minislots, and the word after it is read no earlier than
-that.
+from the map registers, which answer two core cycles after a request, and sets
+``last`` when ``m`` is 255 or the two codes differ. A map word has therefore
+been read once the first symbol has passed the last of its four minislots, and
+the word after it is read no earlier than that.
 
 Operation queue and table port schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -550,11 +550,11 @@ A user minislot gives two beats: lanes from positions 1, 2, 3 and 5, then 6 and
 reorder hands a minislot to the equalizer only when the packer grants a credit
 of two beats, and a credit is returned when a beat leaves the queue. With a
 pipeline of 25 core cycles from the hand-over to the first beat in the queue,
-at most three minislots are in flight at full rate, so eight beats keep the equalizer busy
-while the output drains one beat per clk_qtr cycle. When ``llr_ready`` is low
-the queue fills, credits run out and the reorder stops; the writers go on, and
-the slack before a word is overwritten is one symbol (20 us) less the reorder's
-lag of about two minislots (160 ns).
+at most three minislots are in flight at full rate, so eight beats keep the
+equalizer busy while the output drains one beat per clk_qtr cycle. When
+``llr_ready`` is low the queue fills, credits run out and the reorder stops;
+the writers go on, and the slack before a word is overwritten is one symbol (20
+us) less the reorder's lag of about two minislots (160 ns).
 
 Physical plan
 -------------
