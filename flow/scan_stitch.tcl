@@ -96,7 +96,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 
 # Stitch
 # SDFH has only QN, so each chain inverts at every flop. A chain never ends on
-# a synchronizer's first stage: that flop swaps places with the one before it.
+# a synchronizer's first stage: the last flop that is not one moves to the end.
 set longest 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set flops [lindex $chains $chain]
@@ -104,8 +104,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$length == 0} {
         utl::error FLW 911 "Scan chain $chain is empty"
     }
-    if {[lindex $flops end 1] && $length > 1} {
-        set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+    if {[lindex $flops end 1]} {
+        set safe [expr {$length - 1}]
+        while {$safe >= 0 && [lindex $flops $safe 1]} {
+            incr safe -1
+        }
+        if {$safe < 0} {
+            utl::error FLW 913 "Scan chain $chain holds only synchronizer first stages"
+        }
+        set flops [concat [lreplace $flops $safe $safe] [list [lindex $flops $safe]]]
     }
     set previous [port_net $block "scan_in\[$chain\]"]
     foreach flop $flops {
