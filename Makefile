@@ -59,7 +59,7 @@ TRIAL = USRX_PLACED_DB=$(PLACED_DB) USRX_TRIAL_DIR=$(TRIAL_DIR) PLATFORM_DIR=$(F
 	USRX_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" \
 	openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: route-trial cts-trial
+.PHONY: route-trial cts-trial cts-gate-leaves
 
 route-trial:
 	MIN_ROUTING_LAYER=$(call orfs_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call orfs_value,MAX_ROUTING_LAYER) \
@@ -70,3 +70,6 @@ cts-trial:
 
 scan-flush:
 	scripts/scan_flush.sh $(PLACED_DB)
+
+cts-gate-leaves:
+	$(TRIAL) flow/cts_gate_leaves.tcl

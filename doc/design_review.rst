@@ -83,9 +83,10 @@ First review
      - serious
      - Each divider gate is a leaf driver hung from the core tap; no gate in
        series with a divider gate (divided registers are never clock gated).
-     - clock tree trial at placement (stock tree: mismatch up to 172 ps,
-       a miss); clock report from the routed database at SS and FF (not yet
-       run)
+     - clock tree trials at placement (stock tree: mismatch up to 172 ps;
+       cloned ICGx1 gates as leaf drivers: up to 233 ps, because a gate with
+       28 registers takes about 150 ps at SS; both misses); clock report from
+       the routed database at SS and FF (not yet run)
    * - R9
      - A buffered M5 trunk puts the east end near 420 ps of insertion.
      - serious

@@ -138,3 +138,13 @@ is standard cells plus macros.
      - 
      - 47,220
      - Placement of the re-pipelined design
+   * - clock tree with divider gates cloned per leaf
+     - f7aa627
+     - clock tree on a copy
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Clock tree trial with the divider gates as leaf drivers
