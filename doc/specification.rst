@@ -65,10 +65,11 @@ data.
 The block was planned at about 50,000 cells and ten SRAMs. Its first
 synthesis gave about 100,000 cells at eight channels (96,000 without buffers
 and ties, 29,000 of them flip-flops) and 90,000 at six, so ``CHANNELS``
-stays at 8, which the throughput of 819.2 M subcarriers/s needs, and the
-planned size is taken as 100,000 cells. The map registers are about 27,000 of
-them and the equalizer and demapper, with eleven pipelined multipliers and the
-LLR beat queue, about 30,000.
+stays at 8, which the throughput of 819.2 M subcarriers/s needs. The mapping
+that meets 1 GHz gives about 120,000 cells (114,000 without buffers and ties,
+31,000 flip-flops), and that is the planned size from here on. The map
+registers are about 27,000 of them and the equalizer and demapper, with
+eleven pipelined multipliers and the LLR beat queue, about 30,000.
 
 The table port and the LLR bus are both loaded to 82%. Bursts are absorbed by
 the operation queue (16 entries) and the LLR beat queue (8 entries), whose
