@@ -59,17 +59,61 @@ TRIAL = USRX_PLACED_DB=$(PLACED_DB) USRX_TRIAL_DIR=$(TRIAL_DIR) PLATFORM_DIR=$(F
 	USRX_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" \
 	openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: route-trial cts-trial cts-gate-leaves
+.PHONY: route-trial
 
 route-trial:
 	MIN_ROUTING_LAYER=$(call orfs_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call orfs_value,MAX_ROUTING_LAYER) \
 		MIN_CLK_ROUTING_LAYER=$(call orfs_value,MIN_CLK_ROUTING_LAYER) $(TRIAL) flow/route_trial.tcl
 
-cts-trial:
-	$(TRIAL) flow/cts_trial.tcl
-
 scan-flush:
 	scripts/scan_flush.sh $(PLACED_DB)
 
-cts-gate-leaves:
-	$(TRIAL) flow/cts_gate_leaves.tcl
+# Clock tree step without timing repair, on a copy of the placement in its own
+# flow variant, followed by the slow-corner clock report
+CTS_VARIANT ?= cts-trial
+VARIANT_RESULTS = $(BUILD_DIR)/results/asap7/usrx/$(CTS_VARIANT)
+
+.PHONY: cts-variant clock-report
+
+cts-variant:
+	mkdir -p $(VARIANT_RESULTS)
+	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(VARIANT_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(CTS_VARIANT) USRX_CTS_REPAIR=0 do-4_1_cts
+	$(MAKE) clock-report CLOCK_DB=$(VARIANT_RESULTS)/4_1_cts.odb CLOCK_CORNERS=slow \
+		CLOCK_REPORT_DIR=$(BUILD_DIR)/reports/asap7/usrx/$(CTS_VARIANT)
+
+# Clock report of a database, one session per corner
+CLOCK_DB ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?=
+CLOCK_LAYER ?= M7
+CLOCK_CORNERS ?= slow fast
+CLOCK_REPORT_DIR ?= $(CURDIR)/build/clock_report
+
+clock-report:
+	for corner in $(CLOCK_CORNERS); do \
+		libs="$$($(ORFS) -s print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed 's/^[A-Z_]*: //')"; \
+		USRX_DB=$(CLOCK_DB) USRX_CORNER=$$corner USRX_LIBS="$$libs" USRX_SPEF=$(CLOCK_SPEF) USRX_CLOCK_LAYER=$(CLOCK_LAYER) \
+		USRX_REPORT=$(CLOCK_REPORT_DIR)/clock_$$corner.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		openroad -no_init -no_splash -exit -threads 4 scripts/clock_report.tcl || exit 1; \
+	done
+
+# Full build and sign-off
+# Every stage from synthesis to GDS, the sign-off command, then the project's
+# own checks on the final database. Each check runs even when one before it
+# failed, and the target fails if any did.
+FINAL_DB = $(RESULTS)/6_final.odb
+
+.PHONY: finish signoff
+
+finish:
+	$(ORFS) finish
+
+signoff: finish
+	status=0; \
+	signoff run signoff/usrx.toml || status=1; \
+	$(MAKE) four-state-reset || status=1; \
+	$(MAKE) divider-phase || status=1; \
+	$(MAKE) scan-flush PLACED_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) check-floorplan PLACED_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	exit $$status

@@ -598,16 +598,11 @@ the SRAMs counted at 3 mW per symbol buffer, 2 mW for the estimate table and
 Clock tree
 ~~~~~~~~~~
 
-clk_core enters on the west edge and runs as a trunk along the middle of the
-strip on M7 at double width and spacing, driven by LVT clock buffers about
-every 200 um, with regional taps on M6 about every 70 um. In each region the
-clk_core leaves hang from the tap, and where a region holds divided registers,
-that region's divider gates hang from the same tap in place of leaf buffers.
-Every crossing between clk_core and a divided clock lies inside one region.
-The SRAM clock pins are taken off the tree builder's macro tree and hung on the
-register tree.
+clk_core enters on the west edge. The first plan was a trunk along the middle
+of the strip on M7, driven by LVT clock buffers about every 200 um, with
+regional taps on M6 about every 70 um and the budget below.
 
-.. list-table:: Insertion budget at SS, east end
+.. list-table:: Planned insertion budget at SS, east end
    :header-rows: 1
 
    * - Segment
@@ -622,6 +617,35 @@ register tree.
      - 70 ps
    * - Total
      - 315 ps, against 350 ps on clk_core and 420 ps on the divided clocks
+
+A trunk with taps is not balanced, so a west tap would clock its registers
+about 165 ps before an east one, against the 80 ps skew target. The flow
+therefore builds a balanced tree with the tool's tree builder, on the two
+port nets only, timed and routed on M6 and M7 with LVT buffers (BUFx16f at
+the root, BUFx4 to BUFx12 below). Ahead of the tree, every clock gate is
+made a leaf driver:
+
+* A gate with more than 32 registers, or with registers spread over more
+  than 40 um (half perimeter), is cloned per cluster of 24 registers or 40 um,
+  cut by location, and each copy stands at its cluster's centre.
+* Each gate is sized by its load, in LVT, from ICGx1 (4 registers) to ICGx5
+  (32 registers), so that it takes about as long as a leaf buffer.
+* The tree builder gets no subtree below a gate, and its insertion delay
+  balancing is off, so a gate's clock pin is balanced like a register's.
+
+The divider gates are clock gates like the others, so their copies stand as
+leaf drivers beside the clk_core leaves of the same region, and no gate is in
+series with a divider gate. A gated register then comes one gate delay (25 to
+45 ps at SS) after a free register on the same leaf. The SRAM clock pins are
+taken off the tree before it is built and hung on the nearest register leaf
+after it. The post hook reads the SDC again, so that the port budgets count
+from the built tree, and repairs the design and timing.
+
+A balanced tree from a west port cannot reach every register in much less
+than the delay of twice the 345 um run from the port to the centre, so the
+350 ps insertion target is not met by this tree (536 ps mean on clk_core at SS
+in the run record "Clock tree step of the flow"). The divided clocks match
+clk_core at the crossing registers within about 64 ps there.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~

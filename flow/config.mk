@@ -59,3 +59,22 @@ export PLACE_DENSITY = 0.55
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER ?= M6
+
+# Clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export USRX_CTS_REPAIR ?= 1
+export USRX_GATE_CLUSTER ?= 24
+export USRX_CLOCK_LAYER ?= M7
+# Only the two port nets get a tree, so each clock gate drives its registers
+# directly. Insertion delay balancing is off: it strings delay buffers ahead of
+# the gates in place of balancing their registers.
+export CTS_ARGS ?= -clk_nets {clk_core pclk} -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+	-root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export HOLD_SLACK_MARGIN = 15
+
+# Routing and finishing
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl
+export SKIP_REPORT_METRICS = 1

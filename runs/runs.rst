@@ -148,3 +148,13 @@ is standard cells plus macros.
      - 
      - 
      - Clock tree trial with the divider gates as leaf drivers
+   * - clock tree step, variants v1 to v7 (v7 kept)
+     - 5d38021
+     - clock tree, no repair
+     - -0.416
+     - 
+     - -0.350
+     - 
+     - 
+     - 
+     - Clock tree step of the flow

@@ -119,6 +119,26 @@ if {$utilization > $target_utilization} {
     fail [format "utilization %.1f%% above %.0f%%" $utilization $target_utilization]
 }
 
+# SLVT share of the standard cells, fill and taps aside
+set slvt_limit 32.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]] || [string match DECAP* [$master getName]]} {
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set slvt_share [expr {100.0 * $slvt / $cells}]
+puts [format "SLVT %.1f%% of %d cells, limit %.0f%%" $slvt_share $cells $slvt_limit]
+if {$slvt_share > $slvt_limit} {
+    fail [format "SLVT share %.1f%% above %.0f%%" $slvt_share $slvt_limit]
+}
+
 # Macros
 set north_row [expr {[$core yMax] - round(2 * $micron)}]
 set symbol_buffers {}

@@ -9,15 +9,16 @@ set_clock_uncertainty -hold 10 [get_clocks clk_core]
 ## clk_half
 # The divider gates are ICG cells on clk_core, so clk_half is a branch of the
 # clk_core tree and is declared on the gate outputs with the port as source.
+# The clock tree may clone a gate per leaf, and u_icg* takes the clones too.
 create_generated_clock -name clk_half -source [get_ports clk_core] -edges $half_edges \
-    [get_pins {u_clocking.u_half_gate_estimator.u_icg/GCLK u_clocking.u_half_gate_estimate_table.u_icg/GCLK u_clocking.u_half_gate_user_table.u_icg/GCLK}]
+    [get_pins {u_clocking.u_half_gate_estimator.u_icg*/GCLK u_clocking.u_half_gate_estimate_table.u_icg/GCLK u_clocking.u_half_gate_user_table.u_icg/GCLK}]
 set_clock_uncertainty -setup [expr {0.03 * $half_period}] [get_clocks clk_half]
 set_clock_uncertainty -hold 10 [get_clocks clk_half]
 
 ## clk_qtr
 # Same construction as clk_half, with one gate for the LLR output stage.
 create_generated_clock -name clk_qtr -source [get_ports clk_core] -edges $qtr_edges \
-    [get_pins u_clocking.u_qtr_gate_output.u_icg/GCLK]
+    [get_pins u_clocking.u_qtr_gate_output.u_icg*/GCLK]
 set_clock_uncertainty -setup [expr {0.03 * $qtr_period}] [get_clocks clk_qtr]
 set_clock_uncertainty -hold 10 [get_clocks clk_qtr]
 
@@ -40,7 +41,8 @@ foreach sram {fakeram7_256x256 fakeram7_2048x39 fakeram_256x128} {
 
 ## Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [get_ports *]
+# Signal ports only: after the clock tree the supply ports are ports too.
+set_load 4 [concat [all_inputs] [all_outputs]]
 
 ## FFT input and divider alignment, clk_core
 set core_reference [at_mean_arrival clk_core]

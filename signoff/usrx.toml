@@ -1,6 +1,10 @@
 include = "signoff/usrx.limits.toml"
 design = "design.json"
 
+# The final database by default; -D stage=3_place judges an earlier one
+[vars]
+stage = "6_final"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/usrx_func.sdc"]
@@ -81,7 +85,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the test enables of the clock gates are added by the flow after synthesis"
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge", "core_in_reset"]
+reason = "APB request and acknowledge toggles and the core reset state, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write", "request_write_data", "request_address", "response_read_data", "response_error"]
+reason = "held stable from the request toggle until its acknowledge, and taken only when the synchronized toggle arrives"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_clocking.u_reset_synchronizer.stage_first"]
+reason = "asserted asynchronously, released through the clk_core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_slave.u_reset_synchronizer.stage_first"]
+reason = "asserted asynchronously, released through the pclk reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "presetn"]
+reason = "in shift the synchronizer flops take scan data through their scan muxes, and both resets are held inactive by the tester"
+
 [files]
 synth = "build/flow/results/asap7/usrx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/usrx/base/6_final.odb"
+odb = "build/flow/results/asap7/usrx/base/$stage.odb"
 gds = "build/flow/results/asap7/usrx/base/6_final.gds"

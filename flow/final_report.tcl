@@ -1,0 +1,5 @@
+# Supply layers
+# The platform gives M8 and M9 no resistance, and the grid's drop analysis
+# stops on them (PSM-0021), so they take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
