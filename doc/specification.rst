@@ -653,7 +653,12 @@ Scan and clock gating
 Full scan. Flip-flops are swapped for SDFH by a database script after the
 floorplan and stitched by location after global placement into 24 chains: chain
 0 holds the pclk flops (about 90), chains 1 to 23 the core-family flops (about
-31,000, so about 1,350 each).
-No chain ends on a synchronizer's first stage. Functional clock gates are
+31,000, so about 1,350 each). Once the clock tree is built, each chain keeps
+its flops and is stitched again in clock arrival order. Flops are grouped by
+the net that clocks them, and the groups run from the latest arrival to the
+earliest in steps of 4 ps, by location within a step. A shift path then never
+captures much later than it launches. At FF, with the scan enable free, this
+took the hold misses of one clock tree variant from 7,792 endpoints to 2,227
+before repair. No chain ends on a synchronizer's first stage. Functional clock gates are
 inferred by synthesis on clk_core registers where an enable covers eight or more
 bits, with ``scan_en`` on their SE pins.

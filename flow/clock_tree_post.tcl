@@ -65,6 +65,11 @@ set ::clock_tree_built 1
 read_sdc $::env(USRX_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Scan chains in clock arrival order
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 if {$::env(USRX_CTS_REPAIR)} {
     # A cloned gate group shares one enable net, which needs buffering first.
     repair_design_helper
@@ -75,3 +80,4 @@ if {$::env(USRX_CTS_REPAIR)} {
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+global_connect

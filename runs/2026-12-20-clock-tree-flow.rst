@@ -111,3 +111,24 @@ centre, so the 350 ps target needs the planned trunk with unbalanced taps,
 which would in turn spread the arrivals along the strip. The fast corner, the
 routed parasitics and the repaired netlist were not measured in these
 variants.
+
+Scan order after the tree
+-------------------------
+
+The first full clock tree step with timing repair found 30,167 hold endpoints
+with both corners loaded, and repair began with 10 buffers an iteration:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 30167 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -350.200 | -589030.000 | u_table_unit.u_user_table.u_sram/wd_in[19]
+
+At FF with only that corner loaded, the v7 database had 7,792. Most were
+shift paths: the chains were stitched by location at global placement, so a
+flop on a free leaf often shifted into a gated flop one gate delay (20 to
+45 ps at FF) later, against about 11 ps of hold margin from QN to SI. We
+stopped that run. ``flow/scan_order.tcl`` now stitches each chain again after
+the tree, by clock arrival, as the specification's Scan section says. On the
+v7 database it left 2,227 hold endpoints at FF (worst -76 ps, from -116 ps),
+and the floorplan check passed its chain rules on the result (116 buffers
+that placement had put on shift paths were removed with the old order).

@@ -306,7 +306,7 @@ set flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] || [string match ICG* $master]} {
-        set expected [expr {[string match u_clocking.u_*_gate_*.u_icg [$inst getName]] ? "test_mode" : "scan_en"}]
+        set expected [expr {[string match u_clocking.u_*_gate_*.u_icg* [$inst getName]] ? "test_mode" : "scan_en"}]
         if {[source_port [$inst findITerm SE]] ne $expected} {
             fail "[$inst getName] SE is not on $expected"
         }
