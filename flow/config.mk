@@ -73,8 +73,11 @@ export USRX_CLOCK_LAYER ?= M7
 # the gates in place of balancing their registers.
 export CTS_ARGS ?= -clk_nets {clk_core pclk} -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
 	-root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 0
 
 # Routing and finishing
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl
 export SKIP_REPORT_METRICS = 1
+# Timing is repaired once, after the tree, with placement parasitics. The
+# repair after global route is left out to keep the full run short.
+export SKIP_INCREMENTAL_REPAIR = 1
