@@ -90,12 +90,14 @@ CLOCK_CORNERS ?= slow fast
 CLOCK_REPORT_DIR ?= $(CURDIR)/build/clock_report
 
 clock-report:
+	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 		libs="$$($(ORFS) -s print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed 's/^[A-Z_]*: //')"; \
 		USRX_DB=$(CLOCK_DB) USRX_CORNER=$$corner USRX_LIBS="$$libs" USRX_SPEF=$(CLOCK_SPEF) USRX_CLOCK_LAYER=$(CLOCK_LAYER) \
 		USRX_REPORT=$(CLOCK_REPORT_DIR)/clock_$$corner.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		openroad -no_init -no_splash -exit -threads 4 scripts/clock_report.tcl || exit 1; \
-	done
+		openroad -no_init -no_splash -exit -threads 4 scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Full build and sign-off
 # Every stage from synthesis to GDS, the sign-off command, then the project's

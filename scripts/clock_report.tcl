@@ -113,8 +113,8 @@ foreach inst [$block getInsts] {
 }
 
 # Crossing registers
-# Up to 20 start registers for every endpoint across clk_core and each divided
-# clock, both ways. The mismatch of a pair is the divided register's arrival
+# Up to 20 start registers for every functional endpoint across clk_core and
+# each divided clock, both ways. The mismatch of a pair is the divided register's arrival
 # minus the clk_core register's.
 proc clock_pin_of {pin} {
     set inst [$pin instance]
@@ -136,6 +136,10 @@ foreach divided {clk_half clk_qtr} {
         set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
             -group_path_count 100000 -endpoint_path_count 20 -unique_paths_to_endpoint]
         foreach end $ends {
+            # Shift paths join clocks wherever a chain passes; they are no crossing.
+            if {[string match */SI [get_full_name [get_property $end endpoint]]]} {
+                continue
+            }
             set launch [clock_pin_of [get_property $end startpoint]]
             set capture [clock_pin_of [get_property $end endpoint]]
             if {![dict exists $arrival $launch] || ![dict exists $arrival $capture]} {

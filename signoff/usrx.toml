@@ -110,11 +110,16 @@ from = ["presetn"]
 to = ["u_apb_slave.u_reset_synchronizer.stage_first"]
 reason = "asserted asynchronously, released through the pclk reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["core_rst_n", "presetn"]
-reason = "in shift the synchronizer flops take scan data through their scan muxes, and both resets are held inactive by the tester"
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["llr_lanes[0]"]
+reason = "a beat carries four lanes, two lanes or none (an error beat), so the lane count on the three-bit port is always even"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits select nothing"
 
 [files]
 synth = "build/flow/results/asap7/usrx/base/1_2_yosys.v"
