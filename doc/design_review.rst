@@ -83,17 +83,24 @@ First review
      - serious
      - Each divider gate is a leaf driver hung from the core tap; no gate in
        series with a divider gate (divided registers are never clock gated).
+       The flow clones every clock gate per cluster of 24 registers and sizes
+       it by load, so the divider gates stand as leaf drivers.
      - clock tree trials at placement (stock tree: mismatch up to 172 ps;
-       cloned ICGx1 gates as leaf drivers: up to 233 ps, because a gate with
-       28 registers takes about 150 ps at SS; both misses); clock report from
-       the routed database at SS and FF (not yet run)
+       cloned ICGx1 gates: up to 233 ps; both misses); the flow's clock tree
+       step, clock report after repair: 64 ps at SS and 36 ps at FF with
+       placement parasitics (met); clock report from the routed database
+       (not yet run)
    * - R9
      - A buffered M5 trunk puts the east end near 420 ps of insertion.
      - serious
      - M7 trunk at double width and spacing with LVT buffers about every
-       200 um and M6 taps; the specification budgets 315 ps.
+       200 um and M6 taps; the specification budgets 315 ps. Built instead:
+       a balanced tree timed and routed on M6 and M7, since a trunk with taps
+       would spread the arrivals along the strip (Clock tree in the
+       specification).
      - clock tree trial at placement (stock tree: 613 ps mean insertion on
-       clk_core, a miss); routed clock report (not yet run)
+       clk_core, a miss); the flow's clock tree step: 536 ps mean, 667 ps at
+       most at SS, still a miss; routed clock report (not yet run)
    * - R10
      - Turned R90 the estimate table's pins face the south core edge, and in
        any quarter turn its M4 supply stripes run parallel to M5.

@@ -1,9 +1,10 @@
 Runs
 ====
 
-One line per run of the flow. Slack and TNS are at SS in ns, from the flow's
-own reports at the stage reached, with ideal clocks before a clock tree; area
-is standard cells plus macros.
+One line per run of the flow. Slack and TNS are at SS in ns unless marked,
+from the flow's own reports at the stage reached, or from sessions of one
+corner each where the record says so, with ideal clocks before a clock tree;
+area is standard cells plus macros.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +159,33 @@ is standard cells plus macros.
      - 
      - 
      - Clock tree step of the flow
+   * - first full pass, clock tree and repair
+     - d9244b9
+     - clock tree, repaired
+     - -0.0001
+     - 
+     - -0.004 (FF)
+     - 
+     - 
+     - 
+     - First full pass to GDS
+   * - first full pass, global route
+     - d9244b9
+     - global route
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - First full pass to GDS
+   * - first full pass, detailed route
+     - d9244b9
+     - detailed route, not finished at landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - First full pass to GDS

@@ -11,7 +11,7 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 (($# == 1)) || fail "usage: scripts/scan_flush.sh DATABASE.odb"
 [[ -f $1 ]] || fail "database $1 missing"
 database=$(cd "$(dirname "$1")" && pwd)/$(basename "$1")
-work_dir=${CHECK_DIR:-$root/build/scan_flush}
+work_dir=$(realpath -m "${CHECK_DIR:-$root/build/scan_flush}")
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cell_dir=$flow_home/platforms/asap7/verilog/stdcell
 simulation_limit=${SCAN_FLUSH_TIMEOUT:-900}
