@@ -622,7 +622,9 @@ A trunk with taps is not balanced, so a west tap would clock its registers
 about 165 ps before an east one, against the 80 ps skew target. The flow
 therefore builds a balanced tree with the tool's tree builder, on the two
 port nets only, timed and routed on M6 and M7 with LVT buffers (BUFx16f at
-the root, BUFx4 to BUFx12 below). Ahead of the tree, every clock gate is
+the root, BUFx4 to BUFx12 below). The root stands at the centre of the
+registers, and the tool's wire repair puts repeaters on the 345 um from the
+west port to it. Ahead of the tree, every clock gate is
 made a leaf driver:
 
 * A gate with more than 32 registers, or with registers spread over more

@@ -122,3 +122,44 @@ gatesim,equiv,rtl,structure,crossings,size -D stage=5_1_grt``:
   are now set to 0 at their declarations, and the synthesized netlist then
   passed ``core_reset`` from all ones when run by hand from sign-off's
   command file.
+
+The same checks, run again on 5_1_grt.odb with the corrected configuration
+and bench, gave:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  crossings    6 of 6 items passed, 166 s
+
+``signoff run --early`` on 4_1_cts.odb (ideal clocks, no parasitics) passed
+its sdc, constrained, exceptions and placement checks, with about 132,400
+timed endpoints and 12 exceptions.
+
+Detailed route
+--------------
+
+Detailed routing started at 13:11 on 12 threads. Its first iteration took
+50 minutes and 39 GB at its peak, and ended with 56,374 violations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 56374.
+   [INFO DRT-0267] cpu time = 09:04:02, elapsed time = 00:50:19, memory = 35299.96 (MB), peak = 39273.68 (MB)
+
+Most of them lie on M2 and M3, the layers of the cell pins; the clock layers
+M6 and M7 hold about 160:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   2981      0    640      0    285      0      8      0      6      0      0
+   Metal Spacing       32   1326      0   2798      0    308      0     33      0      8      0      0
+   Short                0   6028    320   1833     58    447     22     84      8     96      4      2
+   eolKeepOut           0  18051      0   2261      0   1265      0     36      0     18      0      0
+
+We stopped it early in the second iteration, since it could not reach GDS
+and a whole sign-off run within the working session, and the machine was
+needed for a CI run on a clean clone before landing. So this pass has no
+routed database, no GDS, no extracted timing, no IR drop, no DRC or LVS and
+no whole sign-off run. These are the next work. Whether the router's
+violations clear, and in how many iterations, is not known.
