@@ -130,6 +130,10 @@ and bench, gave:
 
    PASS  structure    7 of 7 items passed, 75 s
    PASS  crossings    6 of 6 items passed, 166 s
+   PASS  gatesim      22 of 22 items passed, 2532 s
+
+gatesim ran every bench test on the synthesized netlist and on the netlist
+after global route, from three random starts and from all ones.
 
 ``signoff run --early`` on 4_1_cts.odb (ideal clocks, no parasitics) passed
 its sdc, constrained, exceptions and placement checks, with about 132,400
