@@ -99,11 +99,55 @@ clock-report:
 	done; \
 	exit $$status
 
+# Timing ECO on the routed database, in a flow variant of its own: setup and
+# hold repair at the slow corner, hold repair at the fast one, routing of the
+# changed nets, then the flow's final report and GDS of that variant
+ECO_RESULTS = $(BUILD_DIR)/results/asap7/usrx/eco
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 2
+ECO_RUN = $(ORFS) FLOW_VARIANT=eco USRX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	USRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl
+
+.PHONY: eco
+
+eco:
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_0_slow.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
+	for name in 6_0_routed 6_1_fill 6_final; do cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/$$name.sdc; done
+	$(ECO_RUN) CORNERS=slow USRX_ECO_PHASE=slow RUN_LOG_NAME_STEM=6_0_eco_slow run
+	test -f $(ECO_RESULTS)/6_0_slow.odb
+	$(ECO_RUN) CORNERS=fast USRX_ECO_PHASE=fast RUN_LOG_NAME_STEM=6_0_eco_fast run
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Hand-off views of the final database: GDS, LEF, one timing model per corner
+# (each corner in a session of its own, since a session with both gives the
+# fast model the slow corner's clock latency), netlist, SPEF and both modes' SDC
+VIEWS_VARIANT ?= base
+VIEWS_RESULTS = $(BUILD_DIR)/results/asap7/usrx/$(VIEWS_VARIANT)
+VIEWS_DIR ?= $(CURDIR)/build/views
+
+.PHONY: views
+
+views:
+	rm -f $(VIEWS_RESULTS)/usrx.lef $(VIEWS_RESULTS)/usrx_slow.lib $(VIEWS_RESULTS)/usrx_fast.lib
+	for corner in slow fast; do $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) CORNERS=$$corner do-generate_abstract || exit 1; done
+	mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/usrx.gds
+	cp $(VIEWS_RESULTS)/usrx.lef $(VIEWS_RESULTS)/usrx_slow.lib $(VIEWS_RESULTS)/usrx_fast.lib $(VIEWS_DIR)/
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/usrx.v
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/usrx.spef
+	mkdir -p $(VIEWS_DIR)/sdc
+	cp sdc/usrx_common.sdc sdc/usrx_func.sdc sdc/usrx_shift.sdc $(VIEWS_DIR)/sdc/
+
 # Full build and sign-off
-# Every stage from synthesis to GDS, the sign-off command, then the project's
-# own checks on the final database. Each check runs even when one before it
-# failed, and the target fails if any did.
-FINAL_DB = $(RESULTS)/6_final.odb
+# Every stage from synthesis to GDS, the timing ECO on the routed database,
+# the sign-off command on the ECO's database, then the project's own checks on
+# it. Each check runs even when one before it failed, and the target fails if
+# any did.
+FINAL_DB = $(ECO_RESULTS)/6_final.odb
 
 .PHONY: finish signoff
 
@@ -111,11 +155,13 @@ finish:
 	$(ORFS) finish
 
 signoff: finish
+	$(MAKE) eco
 	status=0; \
-	signoff run signoff/usrx.toml || status=1; \
+	signoff run signoff/usrx.toml -D variant=eco || status=1; \
 	$(MAKE) four-state-reset || status=1; \
 	$(MAKE) divider-phase || status=1; \
 	$(MAKE) scan-flush PLACED_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) check-floorplan PLACED_DB=$(FINAL_DB) || status=1; \
-	$(MAKE) clock-report CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) views VIEWS_VARIANT=eco || status=1; \
 	exit $$status

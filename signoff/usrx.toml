@@ -1,9 +1,14 @@
 include = "signoff/usrx.limits.toml"
 design = "design.json"
 
-# The final database by default; -D stage=3_place judges an earlier one
+# The routed block has about 130,000 instances
+patience = 3
+
+# The final database of the main flow by default; -D stage=3_place judges an
+# earlier one, -D variant=eco the hold ECO's
 [vars]
 stage = "6_final"
+variant = "base"
 
 [[mode]]
 name = "func"
@@ -123,5 +128,5 @@ reason = "every register is a 32-bit word, so the byte address bits select nothi
 
 [files]
 synth = "build/flow/results/asap7/usrx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/usrx/base/$stage.odb"
-gds = "build/flow/results/asap7/usrx/base/6_final.gds"
+odb = "build/flow/results/asap7/usrx/$variant/$stage.odb"
+gds = "build/flow/results/asap7/usrx/$variant/6_final.gds"
