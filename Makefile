@@ -112,14 +112,15 @@ ECO_RUN = $(ORFS) FLOW_VARIANT=eco USRX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 
 eco:
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_0_slow.odb $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_0_slow.odb $(ECO_RESULTS)/6_0_fast.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
-	for name in 6_0_routed 6_1_fill 6_final; do cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/$$name.sdc; done
-	$(ECO_RUN) CORNERS=slow USRX_ECO_PHASE=slow RUN_LOG_NAME_STEM=6_0_eco_slow run
-	test -f $(ECO_RESULTS)/6_0_slow.odb
-	$(ECO_RUN) CORNERS=fast USRX_ECO_PHASE=fast RUN_LOG_NAME_STEM=6_0_eco_fast run
-	test -f $(ECO_RESULTS)/6_1_fill.odb
+	for name in 6_0_routed 6_1_fill 6_final; do cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/$$name.sdc || exit 1; done
+	for phase in slow fast route; do \
+		corner=$$(case $$phase in fast) echo fast;; *) echo slow;; esac); \
+		$(ECO_RUN) CORNERS=$$corner USRX_ECO_PHASE=$$phase RUN_LOG_NAME_STEM=6_0_eco_$$phase run; \
+		test -f $(ECO_RESULTS)/$$(case $$phase in route) echo 6_1_fill;; *) echo 6_0_$$phase;; esac).odb || exit 1; \
+	done
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hand-off views of the final database: GDS, LEF, one timing model per corner

@@ -1,14 +1,26 @@
 # Timing ECO on the routed block, one corner a session
-# The flow's "run" target calls this twice, with only the slow corner loaded
-# and then with only the fast one. With both corners in one session the
-# divided clocks take the slow latency up to their gates, and hold repair
-# would then pad paths that miss at neither corner.
+# The flow's "run" target calls this three times: repair with only the slow
+# corner loaded, repair with only the fast one, then routing. With both
+# corners in one session the divided clocks take the slow latency up to their
+# gates, and hold repair would then pad paths that miss at neither corner.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set phase $::env(USRX_ECO_PHASE)
-set inputs [dict create slow 6_0_routed fast 6_0_slow]
+set inputs [dict create slow 6_0_routed fast 6_0_slow route 6_0_fast]
 set input [dict get $inputs $phase]
 load_design $input.odb 6_0_routed.sdc
+
+# Routing of the changed nets, as in the flow's detailed route stage
+# The router takes about 30 GB here whatever its thread count, so it runs in
+# a session of its own that can be started again alone.
+if {$phase eq "route"} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+    check_antennas
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    exit
+}
 
 # Port budgets follow the built tree, as in the flow after the tree
 set ::clock_tree_built 1
@@ -81,15 +93,4 @@ puts "ECO $phase: [dict size $touched] nets to route again"
 global_route -end_incremental
 report_slack "$phase after, global route parasitics"
 
-if {$phase eq "slow"} {
-    write_db $::env(RESULTS_DIR)/6_0_slow.odb
-    exit
-}
-
-# Routing, as in the flow's detailed route stage
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-check_antennas
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/6_0_$phase.odb

@@ -278,7 +278,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Routing layers
+# Routing layers in the flow's settings (the routed wires are sign-off's)
 set settings [read [open flow/config.mk]]
 set limits [read [open signoff/usrx.limits.toml]]
 regexp {\ntop_layer\s*=\s*"(\w+)"} $limits -> top_layer
@@ -288,18 +288,6 @@ if {$max_layer ne $top_layer} {
     fail "flow routes signals up to $max_layer, the limit is $top_layer"
 }
 puts "signal layers $min_layer to $max_layer"
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {[regexp {M(\d)} [[$shape getTechLayer] getName] -> level] && $level > 7} {
-            fail "[$net getName] is routed on M$level"
-            break
-        }
-    }
-}
 
 # Scan enables
 set flops {}

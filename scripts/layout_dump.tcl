@@ -9,7 +9,7 @@ puts $out [format "die %.3f %.3f %.3f %.3f" [expr {[$die xMin] / $scale}] [expr 
 
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [string match DECAP* [$master getName]]} {
         continue
     }
     set box [$inst getBBox]
