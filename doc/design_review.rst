@@ -88,8 +88,8 @@ First review
      - clock tree trials at placement (stock tree: mismatch up to 172 ps;
        cloned ICGx1 gates: up to 233 ps; both misses); the flow's clock tree
        step, clock report after repair: 64 ps at SS and 36 ps at FF with
-       placement parasitics (met); clock report from the routed database
-       (not yet run)
+       placement parasitics (met); clock report from the routed database:
+       73.5 ps at SS and 46.7 ps at FF (met)
    * - R9
      - A buffered M5 trunk puts the east end near 420 ps of insertion.
      - serious
@@ -100,7 +100,8 @@ First review
        specification).
      - clock tree trial at placement (stock tree: 613 ps mean insertion on
        clk_core, a miss); the flow's clock tree step: 536 ps mean, 667 ps at
-       most at SS, still a miss; routed clock report (not yet run)
+       most at SS, still a miss; routed clock report: 566 ps mean, 701 ps at
+       most at SS (a miss)
    * - R10
      - Turned R90 the estimate table's pins face the south core edge, and in
        any quarter turn its M4 supply stripes run parallel to M5.
@@ -112,8 +113,13 @@ First review
      - About 258 LLR port registers on one leaf give 73 to 85 ps of clock
        slew against the 60 ps limit.
      - minor
-     - Three or four leaves of equal length from one tap.
-     - sign-off clocks check (not yet run)
+     - Three or four leaves of equal length from one tap. Built instead:
+       the port registers sit on cloned clock gates like every other
+       register.
+     - sign-off clocks check on the routed block: clock pin slew fails on
+       9,841 of 31,116 register clock pins (up to 321 ps at TT against
+       60 ps), because each gate drives its registers without a buffer;
+       open
 
 Second review
 -------------

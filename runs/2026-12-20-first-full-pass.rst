@@ -167,3 +167,7 @@ needed for a CI run on a clean clone before landing. So this pass has no
 routed database, no GDS, no extracted timing, no IR drop, no DRC or LVS and
 no whole sign-off run. These are the next work. Whether the router's
 violations clear, and in how many iterations, is not known.
+
+The same global route database was routed to the end in the next session;
+the record "Routed block, GDS and the first whole sign-off run" follows it
+from there.

@@ -189,3 +189,23 @@ area is standard cells plus macros.
      - 
      - 
      - First full pass to GDS
+   * - first full pass, detailed route to GDS and whole sign-off run
+     - d9244b9
+     - GDS, whole sign-off run
+     - -0.148
+     - -4.77
+     - -0.040 (FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 49,751
+     - Routed block, GDS and the first whole sign-off run
+   * - timing ECO on the routed block
+     - cdbe90e
+     - repair in both sessions; routing of the changed nets stopped twice by the memory limit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Routed block, GDS and the first whole sign-off run
