@@ -274,8 +274,10 @@ Not run or not judged
 ---------------------
 
 - The ECO's routed database, GDS and sign-off run (above).
-- The hand-off views (``make views``) were written into the Makefile but not
-  run on this database.
+- The hand-off views were written once, by ``make views`` on this database
+  (5 minutes: the GDS, an abstract LEF, a timing model for each corner from
+  a session with that corner alone, the netlist, the SPEF and both modes'
+  SDC). Nothing has read them back yet.
 - The flow's IR analysis with default activity (18%) and sign-off's with the
   workload (pass) were not compared instance by instance.
 - Sign-off's DRC ran on 252 of the die's 1,260 windows, as it does for a
