@@ -51,8 +51,8 @@ peak of 41.6 GB on 12 threads:
    [INFO DRT-0267] cpu time = 30:13:54, elapsed time = 02:50:07, memory = 34506.66 (MB), peak = 40607.61 (MB)
 
 The first iteration ended exactly as in the first full pass (56,374), so the
-router repeats itself on 12 threads. Iterations 0 and 1 ran alongside a CI
-dry run and took about ten minutes more each than before.
+router repeats itself on 12 threads. It ran alongside a CI dry run and took
+60 minutes, against 50 in the first full pass.
 
 Final report and the flow's drop analysis
 -----------------------------------------
@@ -72,16 +72,16 @@ default switching activity:
 
 The mean drop is 0.7%, but one area south of symbol buffers 1 to 3 (x from
 150 to 250 um, y below 60 um) falls to 12 to 18%. A session of our own on
-the same database (build/debug, not committed) wrote every pin's voltage:
-36,508 of 488,647 VDD pins lie below 97.5% of the supply, all in that area.
+the same database (a debugging script, not committed; slow Liberty, 200 mW,
+12.7% worst) wrote every pin's voltage: 36,508 of 488,647 VDD pins lie below
+97.5% of the supply, all in that area.
 The grid there has the same straps and vias as elsewhere (M5 to M9 counted in
 60 x 40 um windows), so the cause is the current density, not a broken grid.
 The area holds a dense cluster of arithmetic cells (about 1,900 XOR2x2 and
 700 MAJx2 in 80 x 60 um), most of them with names that synthesis flattened,
 next to map register and table unit cells, while the west end of the core
 (x below 180 um) is almost empty. The block's mean power density in this
-analysis is 1.8 W/mm2; the cluster's is higher, since the placer packs it at
-its target density.
+analysis is 1.8 W/mm2; we have not measured the cluster's.
 
 Clock report from the routed database
 -------------------------------------
@@ -112,7 +112,7 @@ The root-to-divided mismatch is met at both corners, with 6.5 ps to spare at
 SS, where the worst pair is again the clk_core flop ``user_shift[0]`` of the
 register file against the estimator's ``shift[0]``. Routing added about 30 ps
 to every insertion at SS against the placement estimate (clk_core mean 536
-to 566 ps, divided 536 to 570 ps), and 17 ps to the clk_core skew (193 to
+to 566 ps, clk_half 536 to 570 ps, clk_qtr 529 to 555 ps), and 17 ps to the clk_core skew (193 to
 210 ps). Insertion and clk_core skew miss as before.
 
 Whole sign-off run
@@ -265,6 +265,9 @@ of memory twice: the router reached 30 to 34 GB in its first iteration on 6
 threads while the sign-off run held about 20 GB, and the kernel stopped it
 (which we had arranged, so that the sign-off run would survive). It now has
 a session of its own that can be started alone from the repaired database.
+A third attempt, alone on the machine with 10 threads, was still in pin
+access after 11 minutes when we stopped it to leave the machine to a CI run
+on a clean clone before landing.
 The ECO's routing, final report, GDS and its sign-off run are the next work.
 The repair sessions do not repair the electrical slew misses that sign-off
 finds (the slow session's repair_design found 77, sign-off 565), and the

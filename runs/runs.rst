@@ -201,7 +201,7 @@ area is standard cells plus macros.
      - Routed block, GDS and the first whole sign-off run
    * - timing ECO on the routed block
      - cdbe90e
-     - repair in both sessions; routing of the changed nets stopped twice by the memory limit
+     - repair in both sessions; routing of the changed nets stopped twice by the memory limit and once to free the machine
      - 
      - 
      - 

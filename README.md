@@ -42,7 +42,7 @@ utilization.
 | Throughput | 819.0 M subcarriers/s | 819.2 on the RTL; the workload run also passes on the synthesized and the routed netlist | sign-off bench and gatesim |
 | Setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | -148 ps, 169 of 65,882 endpoints (miss) | sign-off slack, routed block |
 | Hold at SS, TT and FF | slack >= 0 | -23 ps at SS, -31 ps at TT, -40 ps at FF (407 endpoints at FF; miss) | sign-off slack, routed block |
-| Slew | Liberty's 320 ps; 60 ps on clock pins | 565 pins over 320 ps at SS; clock pins up to 321 ps at TT (misses) | sign-off electrical and clocks |
+| Slew | sign-off: Liberty's 320 ps, and 60 ps on clock pins | 565 pins over 320 ps at SS; clock pins up to 321 ps at TT (misses) | sign-off electrical and clocks |
 | Cells | 100,000 planned ceiling, 1.5 times for logic cells | 119,760 synthesized (size check passes); 150,917 on the routed block | sign-off size; floorplan check |
 | SLVT share | at most 32% | 5.0% of cells | floorplan check, routed block |
 | Outline | 4:1, long edges north and south | die 691.20 x 174.42 um, core 689.04 x 172.26 um, fixed at RTL freeze | RTL freeze |
