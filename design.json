@@ -77,7 +77,8 @@
       "+test=ranging",
       "+test=orders",
       "+test=apb_tables",
-      "+test=arming"
+      "+test=arming",
+      "+test=apb_latency"
     ],
     "timescale": "1ns/1ps"
   },

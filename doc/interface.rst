@@ -284,10 +284,13 @@ Registers
 ---------
 
 APB accesses complete after a few pclk cycles, with ``apb_pready`` low until
-then. An address that is not listed, or that names a channel at or above
-``CHANNELS``, completes with ``apb_pslverr``, and a write there changes
-nothing. Every register is on the core side: while the core is in reset, every
-access completes with ``apb_pslverr`` and a write changes nothing.
+then. An access to the estimate or user table waits in the operation queue,
+and its time from the setup phase to ``apb_pready`` is bounded in the
+specification (section Operation queue and table port schedule). An address
+that is not listed, or that names a channel at or above ``CHANNELS``,
+completes with ``apb_pslverr``, and a write there changes nothing. Every
+register is on the core side: while the core is in reset, every access
+completes with ``apb_pslverr`` and a write changes nothing.
 
 .. list-table::
    :header-rows: 1

@@ -876,8 +876,64 @@ def arming():
     return case
 
 
+def apb_latency():
+    case = Case("apb_latency", 1212)
+    rng = case.rng
+    case.noise = 0.02
+    channels = range(8)
+    symbols = 3
+    common_start(case, channels, 2)
+    users = [130, 131, 132, 133]
+    for u, (order, scale) in zip(users, orders_and_scales(rng, 4)):
+        case.user(u, order, scale, slope=(rng.randint(-30, 30), rng.randint(-30, 30)), frequency=rng.randint(-60, 60))
+    unused = {}
+    used = {}
+    for c in channels:
+        case.stream(c, 0, symbols)
+        codes = random_runs(rng, users + [255], 2, 24)
+        case.map(c, codes)
+        unused[c] = [m for m in range(256) if codes[m] == 255]
+        used[c] = [m for m in range(256) if codes[m] != 255]
+    arm(case, channels)
+
+    # Accesses to idle users and unused entries, in groups while all eight channels run.
+    # A group starts when the one before it has left the generator's window, so the
+    # accesses meet the records at every phase of the minislot period. An estimate
+    # access keeps clear of its entry's records by more than the lookup window and
+    # its own group's window.
+    idle = [200, 201, 202, 203]
+    clear = 3000
+    when = case.cycle(0, 0, 60)
+    stop = case.cycle(0, symbols - 1, 250)
+    group = 0
+    while when < stop:
+        if group % 2 == 0:
+            u = idle[group // 2 % 4]
+            w = group // 8 % 4
+            case.write(0x8000 + 16 * u + 4 * w, rng.getrandbits(32), when)
+            case.read(0x8000 + 16 * u + 4 * w, when)
+            when += 2 * OP_MAX + 20
+        else:
+            c = group // 2 % 8
+            spare = [m for m in unused[c]
+                     if when > case.cycle(c, 0, m, 7) + clear
+                     and all(abs(case.cycle(c, s, m, 7) - when) > clear for s in range(symbols))]
+            if spare:
+                m = rng.choice(spare)
+                e = c * 256 + m
+                # Bit 31 is the low bit of the code, so it stays set to keep the entry unused.
+                case.write(0x4000 + 8 * e, rng.getrandbits(31) | 1 << 31, when)
+                case.read(0x4000 + 8 * e, when)
+                case.read(0x4004 + 8 * e, when, partial=True)
+                when += 3 * OP_MAX + 20
+        group += 1
+
+    end_reads(case, case.after_traffic(), users[:2], [(0, used[0][0]), (7, used[7][-1])])
+    return case
+
+
 TESTS = [workload, core_reset, apb_reset, div_sync, overflow, alternating, map_rewrite, ranging, orders,
-         apb_tables, arming]
+         apb_tables, arming, apb_latency]
 
 
 def main():
