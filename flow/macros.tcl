@@ -45,45 +45,53 @@ if {[llength $symbol_buffers] == 0 || $estimate_table eq "" || $user_table eq ""
     utl::error FLW 901 "SRAMs not found: [llength $symbol_buffers] symbol buffers, table '$estimate_table', user table '$user_table'"
 }
 
-# Estimate table, upright near the middle
-# The pins are on the west edge at R0, facing the estimator beside it. The
-# table stands 2.16 um above the core edge so that its halo stays inside.
-set table_x [expr {$core_width / 2 - 10}]
-place_sram $estimate_table $table_x 2.16 R0
-
-# User table, north row beside the estimator
-# MY turns its pins east, across the estimator's 28 um channel to the table.
-set north_y [expr {$core_height - [master_height $user_table]}]
-set user_x [expr {$table_x - 28 - [master_width $user_table]}]
-place_sram $user_table $user_x $north_y MY
-
-# Symbol buffers, north row in channel order
+# Symbol buffer pairs, north row from the west strip
 # Each pair faces a 20 um channel (MY pins east, R0 pins west) that holds the
-# gather registers and the first read-mux stage. The first half of the
-# channels stands west of the user table, the second half east of the table.
+# gather registers and the first read-mux stage. The row is packed towards
+# the clock entry, because every clock sink must lie within the tree's reach
+# from the west edge.
+set west_strip 24.0
+set pair_gap 4.0
+set channel_width 20.0
+set column_width 28.0
 set buffer_width [master_width [lindex $symbol_buffers 0 1]]
 set buffer_height [master_height [lindex $symbol_buffers 0 1]]
-set pair_width [expr {2 * $buffer_width + 20}]
-set pair_gap 10
-set pair_count [expr {([llength $symbol_buffers] + 1) / 2}]
-set west_pairs [expr {($pair_count + 1) / 2}]
+set pair_width [expr {2 * $buffer_width + $channel_width}]
 set north_y [expr {$core_height - $buffer_height}]
-set west_x [expr {$user_x - 12 - $west_pairs * $pair_width - ($west_pairs - 1) * $pair_gap}]
-set east_x [expr {$table_x + [master_width $estimate_table] + 12}]
+set table_width [master_width $estimate_table]
+
+set x $west_strip
 set channel_mouths {}
 foreach {left right} $symbol_buffers {
-    set pair [expr {[lindex $left 0] / 2}]
-    if {$pair < $west_pairs} {
-        set x [expr {$west_x + $pair * ($pair_width + $pair_gap)}]
-    } else {
-        set x [expr {$east_x + ($pair - $west_pairs) * ($pair_width + $pair_gap)}]
-    }
     place_sram [lindex $left 1] $x $north_y MY
     if {$right ne ""} {
-        place_sram [lindex $right 1] [expr {$x + $buffer_width + 20}] $north_y R0
+        place_sram [lindex $right 1] [expr {$x + $buffer_width + $channel_width}] $north_y R0
     }
-    lappend channel_mouths [list [expr {$x + $buffer_width}] [expr {$x + $buffer_width + 20}]]
+    lappend channel_mouths [list [expr {$x + $buffer_width}] [expr {$x + $buffer_width + $channel_width}]]
+    set x [expr {$x + $pair_width + $pair_gap}]
 }
+
+# Estimator column and estimate table at the east end
+# The table stands upright at R0 with its pins facing west across a
+# full-height column that holds the estimator. The user table stands in the
+# south band at the column's west side, its pins (MY) facing east. At the
+# east end the table's height closes no path between the symbol buffers and
+# the output stage, which cross the band on every layer.
+set column_x [expr {$x - $pair_gap}]
+set table_x [expr {$column_x + $column_width}]
+place_sram $estimate_table $table_x 2.16 R0
+place_sram $user_table [expr {$column_x - [master_width $user_table]}] 2.16 MY
+set x [expr {$table_x + $table_width + $pair_gap}]
+
+# Keep-out east of the logic
+# Cells stay west of the estimate table's east edge, within the clock tree's
+# reach, through global placement. The east end of the core takes decap and
+# filler.
+set logic_end [expr {$x - $pair_gap + 4.0}]
+odb::dbBlockage_create $block \
+    [expr {round(($core_x + $logic_end) * $micron)}] [expr {round($core_y * $micron)}] \
+    [expr {round(($core_x + $core_width) * $micron)}] [expr {round(($core_y + $core_height) * $micron)}]
+puts [format "Logic keep-out east of x = %.2f um (core)" $logic_end]
 
 # Channel mouths
 # Soft blockages keep the global placer from packing the mouth of each pin

@@ -1,7 +1,6 @@
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set micron [$block getDbUnitsPerMicron]
-set die_width [expr {double([$die dx]) / $micron}]
 set die_height [expr {double([$die dy]) / $micron}]
 
 # Ports by interface
@@ -22,14 +21,14 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# FFT input, north edge over the west end
-# The input stage registers the port there, ahead of the symbol buffer row.
-set_io_pin_constraint -region top:10-90 -pin_names $north
+# FFT input, north edge over the west strip
+# The input stage registers the port there, west of the symbol buffer row.
+set_io_pin_constraint -region top:3-23 -pin_names $north
 
-# LLR output, south edge by the output stage at the east end
-set llr_left [format %.1f [expr {$die_width - 210}]]
-set llr_right [format %.1f [expr {$die_width - 10}]]
-set_io_pin_constraint -region bottom:$llr_left-$llr_right -pin_names $south
+# LLR output, south edge under the eastern symbol buffer pairs
+# The output stage stands at the east end of the south band, west of the
+# user table.
+set_io_pin_constraint -region bottom:241-371 -pin_names $south
 
 # Clock entry, middle of the west edge where the trunk starts
 set clock_low [format %.1f [expr {$die_height / 2 - 2}]]

@@ -9,6 +9,10 @@ set core_height_min 172.0
 set chain_count 24
 set chain_limit 1500
 set halo 2.0
+set column_limit 30.0
+set density_limit 70.0
+set window 20.0
+set reach_limit 690.0
 
 proc fail {message} {
     lappend ::failures $message
@@ -174,10 +178,24 @@ foreach inst $macros {
         if {$orientation ne $facing} {
             fail "$name is $orientation, its pin edge must face its pair's channel ($facing)"
         }
-    } elseif {$master eq "fakeram_256x128" && [$box yMax] < $north_row} {
-        fail "$name is not in the north row"
-    } elseif {$master eq "fakeram7_2048x39" && [$box getDY] < [$box getDX]} {
-        fail "$name is not upright"
+    } elseif {$master eq "fakeram_256x128"} {
+        set user_table $inst
+    } elseif {$master eq "fakeram7_2048x39"} {
+        set estimate_table $inst
+        if {[$box getDY] < [$box getDX]} {
+            fail "$name is not upright"
+        }
+    }
+}
+
+# The two tables face each other across the estimator column.
+if {![info exists user_table] || ![info exists estimate_table]} {
+    fail "estimate table or user table not found"
+} else {
+    set column [um [expr {[[$estimate_table getBBox] xMin] - [[$user_table getBBox] xMax]}]]
+    if {[$user_table getOrient] ne "MY" || [$estimate_table getOrient] ne "R0" || $column < 0 || $column > $column_limit} {
+        fail [format "tables do not face each other across the estimator column (%s, %s, %.1f um apart)" \
+            [$user_table getOrient] [$estimate_table getOrient] $column]
     }
 }
 set previous -1
@@ -211,6 +229,116 @@ foreach blockage [$block getBlockages] {
 set pairs [expr {([llength $symbol_buffers] + 1) / 2}]
 if {$soft < $pairs} {
     fail "$soft soft blockages for $pairs symbol buffer channels"
+}
+
+# Local density
+# Cell area, fill and decap aside, over every 20 x 20 um window of placeable
+# area in steps of 10 um. Macros with their halos and hard blockages are not
+# placeable, and a window needs a quarter of its area placeable to count.
+set bin [expr {$window / 2}]
+set columns [expr {int(ceil($core_width / $bin))}]
+set bin_rows [expr {int(ceil($core_height / $bin))}]
+proc add_box {array_name x0 y0 x1 y1} {
+    upvar $array_name bins
+    set bin $::bin
+    for {set column [expr {int($x0 / $bin)}]} {$column * $bin < $x1 && $column < $::columns} {incr column} {
+        for {set row [expr {int($y0 / $bin)}]} {$row * $bin < $y1 && $row < $::bin_rows} {incr row} {
+            set dx [expr {min($x1, ($column + 1) * $bin) - max($x0, $column * $bin)}]
+            set dy [expr {min($y1, ($row + 1) * $bin) - max($y0, $row * $bin)}]
+            if {$dx > 0 && $dy > 0} {
+                set key $column,$row
+                set bins($key) [expr {[info exists bins($key)] ? $bins($key) + $dx * $dy : $dx * $dy}]
+            }
+        }
+    }
+}
+proc core_box {box {grow 0.0}} {
+    set core [[ord::get_db_block] getCoreArea]
+    return [list [expr {max(0.0, [um [expr {[$box xMin] - [$core xMin]}]] - $grow)}] \
+        [expr {max(0.0, [um [expr {[$box yMin] - [$core yMin]}]] - $grow)}] \
+        [expr {[um [expr {[$box xMax] - [$core xMin]}]] + $grow}] \
+        [expr {[um [expr {[$box yMax] - [$core yMin]}]] + $grow}]]
+}
+array set occupied {}
+array set blocked {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        add_box blocked {*}[core_box [$inst getBBox] $halo]
+    } elseif {![$master isFiller] && ![string match DECAP* [$master getName]] && [$inst isPlaced]} {
+        add_box occupied {*}[core_box [$inst getBBox]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
+        add_box blocked {*}[core_box [$blockage getBBox]]
+    }
+}
+set worst 0.0
+set worst_at ""
+set dense 0
+set windows 0
+for {set column 0} {$column < $columns - 1} {incr column} {
+    for {set row 0} {$row < $bin_rows - 1} {incr row} {
+        set used 0.0
+        set free 0.0
+        foreach {dc dr} {0 0 1 0 0 1 1 1} {
+            set key [expr {$column + $dc}],[expr {$row + $dr}]
+            set width [expr {min($bin, $core_width - ($column + $dc) * $bin)}]
+            set height [expr {min($bin, $core_height - ($row + $dr) * $bin)}]
+            set area [expr {$width * $height - ([info exists blocked($key)] ? $blocked($key) : 0.0)}]
+            set free [expr {$free + max(0.0, $area)}]
+            set used [expr {$used + ([info exists occupied($key)] ? $occupied($key) : 0.0)}]
+        }
+        if {$free < $window * $window / 4} {
+            continue
+        }
+        incr windows
+        set density [expr {100 * $used / $free}]
+        if {$density > $density_limit} {
+            incr dense
+        }
+        if {$density > $worst} {
+            set worst $density
+            set worst_at [format "x %.0f to %.0f, y %.0f to %.0f um" [expr {$column * $bin}] [expr {$column * $bin + $window}] \
+                [expr {$row * $bin}] [expr {$row * $bin + $window}]]
+        }
+    }
+}
+puts [format "local density: worst %.1f%% at %s, %d of %d windows over %.0f%%" $worst $worst_at $dense $windows $density_limit]
+if {$windows == 0} {
+    fail "no window of placeable area found"
+} elseif {$dense > 0} {
+    fail [format "%d windows of %.0f um above %.0f%% cell area, worst %.1f%%" $dense $window $density_limit $worst]
+}
+
+# Reach of the clock tree
+# Every register and macro clock pin lies within reach_limit of the clk_core
+# pin, measured along x and y.
+set clock_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
+lassign [list [[$clock_pin getBBox] xMin] [[$clock_pin getBBox] yMin]] clock_x clock_y
+set farthest 0.0
+set farthest_pin ""
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set pin [$inst findITerm [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]]
+    if {$pin eq "NULL" || ![regexp {^(SDFH|DFF|ICG|fakeram)} $master]} {
+        continue
+    }
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+        set x [lindex [$inst getLocation] 0]
+        set y [lindex [$inst getLocation] 1]
+    }
+    set distance [um [expr {abs($x - $clock_x) + abs($y - $clock_y)}]]
+    if {$distance > $farthest} {
+        set farthest $distance
+        set farthest_pin [$inst getName]
+    }
+}
+puts [format "clock reach: farthest sink %.1f um from the clk_core pin (%s), limit %.0f um" $farthest $farthest_pin $reach_limit]
+if {$farthest > $reach_limit} {
+    fail [format "clock sink %s lies %.1f um from the clk_core pin, beyond %.0f um" $farthest_pin $farthest $reach_limit]
 }
 
 # Pin sides
