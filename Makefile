@@ -1,18 +1,20 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= $(CURDIR)/build/flow
 NUM_CORES := 6
-RESULTS = $(BUILD_DIR)/results/asap7/usrx/base
+VARIANT ?= base
+RESULTS = $(BUILD_DIR)/results/asap7/usrx/$(VARIANT)
 PLACED_DB ?= $(RESULTS)/3_place.odb
 
 # The platform overwrites DONT_USE_CELLS in its own config, so the list goes
 # on the command line. DFFHQx4 has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+ORFS_ANY = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD_DIR) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+ORFS = $(ORFS_ANY) FLOW_VARIANT=$(VARIANT)
 
 .PHONY: cases synth floorplan global-place place early check-floorplan ci four-state-reset divider-phase scan-flush
 
@@ -38,13 +40,22 @@ check-floorplan:
 	USRX_PLACED_DB=$(PLACED_DB) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 		scripts/check_floorplan.tcl
 
+# CI runs the logic checks and the flow to global placement side by side,
+# each lane with its own threads, and fails when either lane fails.
+.PHONY: ci-logic ci-flow
+
 ci:
-	signoff run signoff/usrx.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) -j 2 --output-sync=line ci-logic ci-flow
+
+ci-logic:
+	signoff run signoff/usrx.toml --only lock,design,bench,coverage,mutants -j 6
 	$(MAKE) four-state-reset
 	$(MAKE) divider-phase
-	$(MAKE) global-place
+
+ci-flow:
+	$(MAKE) global-place NUM_CORES=8
 	$(MAKE) early PLACED_DB=$(RESULTS)/3_3_place_gp.odb
-	$(MAKE) check-floorplan PLACED_DB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-floorplan PLACED_DB=$(RESULTS)/3_3_place_gp.odb NUM_CORES=8
 
 four-state-reset:
 	scripts/four_state_reset.sh
@@ -78,7 +89,7 @@ VARIANT_RESULTS = $(BUILD_DIR)/results/asap7/usrx/$(CTS_VARIANT)
 cts-variant:
 	mkdir -p $(VARIANT_RESULTS)
 	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(VARIANT_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(CTS_VARIANT) USRX_CTS_REPAIR=0 do-4_1_cts
+	$(ORFS_ANY) FLOW_VARIANT=$(CTS_VARIANT) USRX_CTS_REPAIR=0 do-4_1_cts
 	$(MAKE) clock-report CLOCK_DB=$(VARIANT_RESULTS)/4_1_cts.odb CLOCK_CORNERS=slow \
 		CLOCK_REPORT_DIR=$(BUILD_DIR)/reports/asap7/usrx/$(CTS_VARIANT)
 
@@ -105,7 +116,7 @@ clock-report:
 ECO_RESULTS = $(BUILD_DIR)/results/asap7/usrx/eco
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 2
-ECO_RUN = $(ORFS) FLOW_VARIANT=eco USRX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+ECO_RUN = $(ORFS_ANY) FLOW_VARIANT=eco USRX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	USRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl
 
 .PHONY: eco
@@ -121,27 +132,51 @@ eco:
 		$(ECO_RUN) CORNERS=$$corner USRX_ECO_PHASE=$$phase RUN_LOG_NAME_STEM=6_0_eco_$$phase run; \
 		test -f $(ECO_RESULTS)/$$(case $$phase in route) echo 6_1_fill;; *) echo 6_0_$$phase;; esac).odb || exit 1; \
 	done
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS_ANY) FLOW_VARIANT=eco do-6_report do-gds
 
-# Hand-off views of the final database: GDS, LEF, one timing model per corner
-# (each corner in a session of its own, since a session with both gives the
-# fast model the slow corner's clock latency), netlist, SPEF and both modes' SDC
+# Hand-off views of the final database: GDS, LEF, one timing model per corner,
+# netlist, SPEF and a self-contained SDC per mode. The SDC is resolved on the
+# database first. Each timing model is then written from the functional one,
+# less its driving cells, in a session of its own (with both corners loaded,
+# the fast model gets the slow corner's clock to output). The views are read
+# back at the end.
 VIEWS_VARIANT ?= base
-VIEWS_RESULTS = $(BUILD_DIR)/results/asap7/usrx/$(VIEWS_VARIANT)
+VIEWS_RESULTS ?= $(BUILD_DIR)/results/asap7/usrx/$(VIEWS_VARIANT)
 VIEWS_DIR ?= $(CURDIR)/build/views
+VIEWS_CHECK_DIR ?= $(CURDIR)/build/check_views
+VIEWS_SESSION = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 USRX_DB=$(VIEWS_RESULTS)/6_final.odb \
+	USRX_SPEF=$(VIEWS_RESULTS)/6_final.spef openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: views
+.PHONY: views check-views
 
 views:
-	rm -f $(VIEWS_RESULTS)/usrx.lef $(VIEWS_RESULTS)/usrx_slow.lib $(VIEWS_RESULTS)/usrx_fast.lib
-	for corner in slow fast; do $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) CORNERS=$$corner do-generate_abstract || exit 1; done
-	mkdir -p $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/sdc
+	rm -f $(VIEWS_DIR)/usrx.* $(VIEWS_DIR)/usrx_*.lib $(VIEWS_DIR)/sdc/*.sdc
+	slow_libs="$(call orfs_value,SLOW_LIB_FILES)"; typ_libs="$(call orfs_value,TYP_LIB_FILES)"; \
+	fast_libs="$(call orfs_value,FAST_LIB_FILES)"; \
+	for mode in func shift; do \
+		USRX_SLOW_LIBS="$$slow_libs" USRX_FAST_LIBS="$$fast_libs" USRX_MODE=$$mode \
+		USRX_SDC_OUT=$(VIEWS_DIR)/sdc/usrx_$$mode.sdc $(VIEWS_SESSION) scripts/handoff_sdc.tcl || exit 1; \
+	done; \
+	for corner in slow typ fast; do \
+		libs=$$(case $$corner in slow) echo "$$slow_libs";; typ) echo "$$typ_libs";; *) echo "$$fast_libs";; esac); \
+		lef=$$(test $$corner = slow && echo $(VIEWS_DIR)/usrx.lef); \
+		USRX_LIBS="$$libs" USRX_CORNER=$$corner USRX_SDC=$(VIEWS_DIR)/sdc/usrx_func.sdc \
+		USRX_MODEL_OUT=$(VIEWS_DIR)/usrx_$$corner.lib USRX_LEF_OUT=$$lef $(VIEWS_SESSION) scripts/write_views.tcl || exit 1; \
+	done
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/usrx.gds
-	cp $(VIEWS_RESULTS)/usrx.lef $(VIEWS_RESULTS)/usrx_slow.lib $(VIEWS_RESULTS)/usrx_fast.lib $(VIEWS_DIR)/
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/usrx.v
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/usrx.spef
-	mkdir -p $(VIEWS_DIR)/sdc
-	cp sdc/usrx_common.sdc sdc/usrx_func.sdc sdc/usrx_shift.sdc $(VIEWS_DIR)/sdc/
+	$(MAKE) check-views VIEWS_DIR=$(VIEWS_DIR)
+
+# Read-back of the views: pins against each other and the pin plan, the
+# abstract's obstructions and supplies, each SDC alone, and each timing model
+# against the block's own STA at its corner
+check-views:
+	USRX_LEFS="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+	USRX_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" USRX_TYP_LIBS="$(call orfs_value,TYP_LIB_FILES)" \
+	USRX_FAST_LIBS="$(call orfs_value,FAST_LIB_FILES)" \
+		python3 scripts/check_views.py $(VIEWS_DIR) --work $(VIEWS_CHECK_DIR)
 
 # Full build and sign-off
 # Every stage from synthesis to GDS, the timing ECO on the routed database,
@@ -152,7 +187,29 @@ FINAL_DB = $(ECO_RESULTS)/6_final.odb
 
 .PHONY: finish signoff
 
-finish:
+# Clock tree, then hold repair in one session per corner: with both corners
+# loaded the divided clocks take the slow latency at the fast corner too
+HOLD_MARGIN ?= 5
+HOLD_RUN = $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/repair_hold.tcl USRX_HOLD_MARGIN=$(HOLD_MARGIN)
+
+.PHONY: cts cts-hold global-route
+
+cts:
+	$(ORFS) $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
+	$(ORFS) do-4_1_cts
+	$(MAKE) cts-hold
+
+cts-hold:
+	$(HOLD_RUN) CORNERS=slow USRX_REPAIR_INPUT=4_1_cts.odb USRX_REPAIR_OUTPUT=4_2_hold_slow.odb \
+		RUN_LOG_NAME_STEM=4_2_hold_slow run
+	$(HOLD_RUN) CORNERS=fast USRX_REPAIR_INPUT=4_2_hold_slow.odb USRX_REPAIR_OUTPUT=4_cts.odb \
+		RUN_LOG_NAME_STEM=4_3_hold_fast run
+
+# Global route with its own repair at the slow corner alone
+global-route: cts
+	$(ORFS) CORNERS=slow do-5_1_grt
+
+finish: global-route
 	$(ORFS) finish
 
 signoff: finish

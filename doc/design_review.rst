@@ -238,3 +238,159 @@ Found while specifying
      - A probe entry counts the symbols still to accumulate, from
        ``2^n - 1`` down to 0.
      - bench run ``ranging``
+
+Review of the first full pass
+-----------------------------
+
+The routed block of the first full pass was reviewed against its sign-off run
+and clock report. Each row gives the failing case from those reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The logic spread over 670 um of the strip and the macro row from 95 to
+       550 um, with the west 180 um nearly empty. A balanced tree rooted at
+       the sinks' centre 345 um from the port read 566 ps mean and 701 ps at
+       most on clk_core at SS, against 350 ps.
+     - serious
+     - The specification derives the reach from a measured trunk segment,
+       the macros and logic are packed into the western 435 um with the
+       estimate table at the east end, a hard keep-out holds global placement
+       west of it, and a trunk of LVT buffers runs from the port to the
+       tree's root.
+     - clock report at CTS and on the routed block; floorplan check (reach)
+   * - P2
+     - Clock gates drove up to 32 registers directly, with 321 ps of slew at
+       TT on 9,841 of 31,116 register clock pins against 60 ps.
+     - serious
+     - Every register hangs from a leaf driver of its own cluster (at most 16
+       registers within 20 um), a gate copy or a leaf buffer, sized by load
+       to the same delay, and the tree builder balances the drivers' inputs.
+     - sign-off clocks check; clock report
+   * - P3
+     - 17 of the 90 clk_core port registers spread 111 ps at SS against 50 ps.
+     - serious
+     - The registers of each port interface form leaf clusters of their own
+       next to their pins.
+     - sign-off clocks check (port skew)
+   * - P4
+     - Nothing repaired slew or timing after the tree's first repair: setup
+       -148 ps at SS, hold -40 ps at FF on 407 endpoints, 565 pins over the
+       320 ps slew limit.
+     - serious
+     - Hold is repaired after the tree in one session per corner, global
+       route repairs again with its parasitics at SS, repair_design works to
+       20% below the Liberty limits, and the scan reorder reports its hop
+       lengths.
+     - run table (global route figures); sign-off slack and electrical checks
+   * - P5
+     - About 2,600 arithmetic cells stood in 80 x 60 um south of symbol
+       buffers 1 to 3, where the flow's drop analysis read 12 to 18% at SS.
+     - minor
+     - The specification bounds local density at 70% in any 20 x 20 um
+       window, and the floorplan check measures it.
+     - floorplan check (local density); sign-off ir check
+   * - P6
+     - Detailed route took 3 h 06 min at 41.6 GB, and the ECO's routing 30 to
+       34 GB, against one session of 6 hours for the whole make signoff.
+     - serious
+     - The packed floorplan at even density is judged at global route before
+       any detailed route, and the run table records time and memory per
+       stage.
+     - run table
+   * - P7
+     - A mutant that delays admission of lookups and APB operations by one
+       cycle after every record push survives; the specification gave no
+       bound that a test could check.
+     - minor
+     - The specification states the worst APB table access (14 pclk cycles)
+       and the admission rule of the operation queue; the bench times every
+       table access (run ``apb_latency``). The mutant meets the same worst
+       case, and the admission rule can only be checked inside the design,
+       which the bench may not reach, so it still survives and is listed.
+     - bench run ``apb_latency``; mutants check
+
+Review of the floorplan and clock redesign
+------------------------------------------
+
+The packed floorplan and the leaf-driver clock structure were reviewed by a
+reader who had only the requirements and the changed plan, working from the
+Liberty and LEF views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - An SRAM clock pin is 25 fF. Put on the nearest register leaf, a BUFx4f
+       with 16 registers and one SRAM drives 43 fF, 84 ps of slew at TT and
+       80 ps of delay at SS against 48 ps, and the nearest leaf can belong
+       to another gate or enable.
+     - serious
+     - Each SRAM has a leaf driver of its own on its own clock net and
+       enable, sized for its load (BUFx10 or ICGx8DC, LVT).
+     - clock report (SRAM arrivals); sign-off clocks check
+   * - F2
+     - About 2,000 leaf drivers need three to seven levels above them. A lean
+       tree to the farthest sink reads 333 ps at SS (361 ps as a binary
+       H-tree), not the 300 ps of a per-length budget, before detours.
+     - serious
+     - The budget in the specification counts levels as well as length, and
+       the port's driving cell is no longer counted into the clock's
+       insertion (the chip's clock tree drives the pin, given as a 40 ps
+       transition).
+     - clock report at CTS, SS and FF
+   * - F3
+     - The gate copies were RVT in the wrapper: ICGx5_R takes 64 ps at SS
+       against 48 ps for BUFx4f_L, and a one-register buffer leaf takes 26 ps
+       against a sixteen-register gate's 64 ps, 38 ps of the 80 ps mismatch
+       budget before any tree skew.
+     - serious
+     - Every leaf driver is LVT and sized by its estimated load to about
+       45 ps at SS and 22 ps at FF, from the Liberty tables.
+     - clock report (mismatch at SS and FF)
+   * - F4
+     - 258 LLR port registers split 16 x 16 + 2 leave a two-register leaf
+       18 to 26 ps early, using most of the 30 ps port window.
+     - minor
+     - Clusters are cut in halves, so an interface's clusters differ by one
+       register at most, and each driver is sized by its load.
+     - sign-off clocks check (port skew)
+   * - F5
+     - The placeable area west of the keep-out is 43,200 um2, not 45,000,
+       so the average density is 0.53 against a global placement target of
+       0.55.
+     - minor
+     - Figure corrected. A run at a target of 0.62 is compared with 0.55 at
+       global route.
+     - run table
+   * - F6
+     - With the estimate table in the middle, two full-height walls (the user
+       table under symbol buffer 3, and the estimate table) leave only M6
+       and a few M2 and M4 tracks for east-west routes, while the read mux
+       and write buses cross them.
+     - minor
+     - The estimate table stands at the east end of the row with the
+       estimator column west of it and the user table under symbol buffer
+       7, so the south band runs unbroken from the west strip to the output
+       stage.
+     - global route overflow (run table)
+   * - F7
+     - Cells and macros fill 42% of the core against the 52% target.
+     - minor
+     - None in this outline: the upright table sets the height and 4:1 the
+       width, and nothing is added to reach the target. Listed in the
+       pending items.
+     - floorplan check (utilization)

@@ -475,11 +475,28 @@ Operation queue and table port schedule
 
 All table work is one stream of operations: records, lookups from the reorder,
 and APB reads and writes of either table. The arbiter on clk_core puts at most
-one operation per cycle into a 16-entry queue, records first. A lookup or an
-APB operation enters only while 9 or more entries are free. Records arrive at
-most one per cycle (one subcarrier per cycle enters the block) and at most
-eight in any 64 cycles, and the queue drains one operation per four core
-cycles, so a record always finds room and is never delayed.
+one operation per cycle into a 16-entry queue, records first. An APB operation
+that is offered enters in the first core cycle in which no record arrives and 9
+or more entries are free, and a lookup in the first such cycle in which no APB
+operation is offered either. Every operation pushed in an earlier cycle counts
+as queued through the clk_half cycle that begins with the edge at which the
+estimator takes it, and no entry counts as free in the first core cycle after
+the core reset. Records arrive at most one per cycle (one subcarrier per cycle
+enters the block) and at most eight in any 64 cycles, and the queue drains one
+operation per four core cycles, so a record always finds room and is never
+delayed.
+
+An APB operation waits behind the operations already queued and the records
+that arrive before it is admitted, and no lookup can pass it. At most eight of
+the queued operations can have entered under the admission limit, and records
+add at most eight in any 64 cycles while the queue drains sixteen, so no more
+than 16 operations are ahead of it, or 64 core cycles. The request crossing,
+decode, estimator pipeline and response take 16 more core cycles. The pclk
+side adds the setup phase, one cycle in which a back-to-back request waits for
+the previous acknowledge to clear, and four cycles for the acknowledge to
+return as ``apb_pready``. An APB access to either table therefore completes
+within 14 pclk cycles (140 ns) of its setup phase at any record traffic, as
+long as the divided clocks run.
 
 The pilot estimator takes one operation per two clk_half cycles, a frame of
 slots 0 and 1, from the head of the queue. Each table has one port.
@@ -575,15 +592,77 @@ the run records against the 52% target.
 Macro placement
 ~~~~~~~~~~~~~~~
 
-The eight symbol buffers stand in channel order along the north edge, in pairs
-whose pin edges face a 20 um channel that holds their gather registers and the
-first read-mux stage. The per-user table stands in the north row beside the
-estimator. The estimate table stands in the south band near the middle, with
-its pin edge towards the estimator. The west end (about 90 um) holds the clock
-entry, the clocking unit, the APB slave and the test pins, with the map
-registers just east of it under the input fan-out. The reorder's read-mux
-pipeline, the equalizer, the demapper and the LLR output stage run east along
-the south band, with the LLR pins on the south edge next to the output stage.
+Every clock sink must lie within the reach of the clock tree from the west
+edge (see Clock tree below), so the macros and the logic are packed towards
+the west end and the east end of the core holds only decap and filler. The
+cells and macros fill about 42% of the frozen outline, and packed this way
+they take the western 435 um of its 689 um.
+
+.. list-table:: Macro placement, x from the west edge of the core
+   :header-rows: 1
+
+   * - Macro
+     - x (um)
+     - Row
+     - Orientation
+     - Pin edge faces
+   * - symbol buffers 0 and 1
+     - 24.0 and 77.3
+     - north
+     - MY, R0
+     - their shared 20 um channel
+   * - symbol buffers 2 and 3
+     - 114.5 and 167.8
+     - north
+     - MY, R0
+     - their shared 20 um channel
+   * - symbol buffers 4 and 5
+     - 205.0 and 258.3
+     - north
+     - MY, R0
+     - their shared 20 um channel
+   * - symbol buffers 6 and 7
+     - 295.5 and 348.8
+     - north
+     - MY, R0
+     - their shared 20 um channel
+   * - per-user table
+     - 365.3
+     - south band
+     - MY
+     - the estimator column (east)
+   * - estimate table
+     - 410.0
+     - full height
+     - R0
+     - the estimator column (west)
+
+The west strip (24 um) holds the clocking unit, the reset synchronizers, the
+APB slave and the FFT port registers, with the FFT pins on the north edge
+above it and the APB, clock, reset and test pins on the west edge. The
+south band under the symbol buffer row (86 um deep) runs unbroken from the
+west strip to the user table and holds the map registers, the pilot front
+ends, the reorder's read-mux pipeline, the equalizer, the demapper and the
+LLR output stage, with the LLR pins on the south edge from 240 to 370 um.
+The estimate table stands at the east end, because its pins run the whole
+height of its west edge and it closes every layer below M5 across the core,
+so in the middle it would cut the band in two. The estimator stands in the
+full-height column (28 um) between symbol buffer 7 and the table, and the
+user table faces the column from the south band. A hard placement blockage
+covers the core east of 434 um during global placement and is taken out
+before detailed placement, because the detailed placer counts the tap cells
+under it as off their rows.
+
+Local density
+~~~~~~~~~~~~~
+
+The placeable area west of the blockage is about 43,200 um2, after the
+macros and their halos, for about 23,000 um2 of cells once scan, the clock
+tree and repair are in, an average of 0.53. No 20 x 20 um window of
+placeable area may hold more than 70% cell area after detailed placement,
+which keeps every region routable on M2 to M7 and spreads the arithmetic's
+supply current. The floorplan check measures the worst window on the placed
+and the routed database.
 
 Power grid
 ~~~~~~~~~~
@@ -598,56 +677,76 @@ the SRAMs counted at 3 mW per symbol buffer, 2 mW for the estimate table and
 Clock tree
 ~~~~~~~~~~
 
-clk_core enters on the west edge. The first plan was a trunk along the middle
-of the strip on M7, driven by LVT clock buffers about every 200 um, with
-regional taps on M6 about every 70 um and the budget below.
+clk_core enters at the middle of the west edge. Its tree has three parts: a
+trunk from the port to the centre of the sinks, a balanced distribution from
+there built by the tool's tree builder, and one level of leaf drivers below
+it, placed by the flow before the tree is built. The tree builder sees only
+the leaf drivers' inputs as sinks, so it balances them, and every register
+then sits exactly one leaf driver below a balanced point.
 
-.. list-table:: Planned insertion budget at SS, east end
+Leaf drivers
+    Every register belongs to a cluster of at most 16 registers within 20 um
+    of half perimeter, cut in halves by location, so the clusters of one
+    group differ by a register at most. A gated register's cluster is driven
+    by its own copy of the clock gate, a free register's cluster by a leaf
+    buffer. Every SRAM has a driver of its own, since its clock pin (25 fF)
+    loads a leaf like 50 registers, and the registers of each port interface
+    (FFT input, LLR output, APB) form clusters of their own next to their
+    pins. Each driver is LVT and sized by its estimated load (0.5 fF a
+    register pin, 25 fF an SRAM pin, and 0.2 fF a micron of wire) to the
+    cell whose delay comes nearest 45 ps at SS and 22 ps at FF: BUFx4 to
+    BUFx12f for leaf buffers, ICGx1 to ICGx8DC for gate copies. The leaf
+    slew then stays under 45 ps at TT. The divider gates are clock gates
+    like the others, so their copies stand beside the clk_core leaf buffers
+    of the same region, and no gate is ever in series with another.
+
+Trunk
+    A chain of LVT BUFx16f runs from the clk_core pin along the middle of
+    the strip to the centre of the leaf drivers, one every 150 um. The chip's
+    clock tree drives the pin, so the constraints give the clock ports a
+    40 ps transition instead of the small driving cell of the signal inputs.
+
+Distribution
+    The tool's tree builder runs on the trunk's last net and the pclk port
+    net only, with BUFx8, BUFx12f and BUFx16f in LVT, clock wires on M6 and
+    M7 and double width and spacing on the upper half of the levels.
+
+The insertion budget follows from a measured trunk segment and the tree's
+levels. A chain of LVT clock buffers on M7 at double width, estimated at SS,
+costs 43 to 44 ps per 150 um segment (BUFx12f and BUFx16f, 29 ps per 100
+um, 42 to 46 ps of slew), and 27 ps per 100 um at 200 um spacing with 63 to
+68 ps of slew. M6 runs east and west and costs about 30 ps per 100 um. About
+2,000 leaf drivers need three or four levels of distribution with fan-outs
+of four to eight.
+
+.. list-table:: Insertion budget on clk_core at SS, farthest sink
    :header-rows: 1
 
-   * - Segment
+   * - Stage
      - Delay
-   * - Port to trunk driver
-     - 40 ps
-   * - M7 trunk, 550 um at about 30 ps per 100 um, with two repeaters
-     - 165 ps
-   * - Tap on M6
-     - 40 ps
-   * - Leaf buffer or divider gate, and leaf wire
-     - 70 ps
+   * - Trunk, port to the centre of the sinks (about 220 um)
+     - 90 ps
+   * - Three branch levels to the last level (about 300 um with detours)
+     - 130 ps
+   * - Last distribution level, up to 20 leaf drivers within 50 um
+     - 30 ps
+   * - Leaf driver
+     - 45 ps
    * - Total
-     - 315 ps, against 350 ps on clk_core and 420 ps on the divided clocks
+     - 295 ps against 350 ps
 
-A trunk with taps is not balanced, so a west tap would clock its registers
-about 165 ps before an east one, against the 80 ps skew target. The flow
-therefore builds a balanced tree with the tool's tree builder, on the two
-port nets only, timed and routed on M6 and M7 with LVT buffers (BUFx16f at
-the root, BUFx4 to BUFx12 below). The root stands at the centre of the
-registers, and the tool's wire repair puts repeaters on the 345 um from the
-west port to it. Ahead of the tree, every clock gate is
-made a leaf driver:
-
-* A gate with more than 32 registers, or with registers spread over more
-  than 40 um (half perimeter), is cloned per cluster of 24 registers or 40 um,
-  cut by location, and each copy stands at its cluster's centre.
-* Each gate is sized by its load, in LVT, from ICGx1 (4 registers) to ICGx5
-  (32 registers), so that it takes about as long as a leaf buffer.
-* The tree builder gets no subtree below a gate, and its insertion delay
-  balancing is off, so a gate's clock pin is balanced like a register's.
-
-The divider gates are clock gates like the others, so their copies stand as
-leaf drivers beside the clk_core leaves of the same region, and no gate is in
-series with a divider gate. A gated register then comes one gate delay (25 to
-45 ps at SS) after a free register on the same leaf. The SRAM clock pins are
-taken off the tree before it is built and hung on the nearest register leaf
-after it. The post hook reads the SDC again, so that the port budgets count
-from the built tree, and repairs the design and timing.
-
-A balanced tree from a west port cannot reach every register in much less
-than the delay of twice the 345 um run from the port to the centre, so the
-350 ps insertion target is not met by this tree (536 ps mean on clk_core at SS
-in the run record "Clock tree step of the flow"). The divided clocks match
-clk_core at the crossing registers within about 64 ps there.
+Each 100 um added to the logic's length adds about 30 ps on the trunk and
+30 ps in the branches, so the packed floorplan (435 um) leaves about 55 ps of
+margin, and the first floorplan (670 um) could not meet the budget. The
+divided clocks come through the same distribution and a divider gate copy in
+place of a leaf buffer, so their insertion equals clk_core's within the few
+picoseconds between two leaf drivers, well under their 420 ps budget, and the
+root-to-divided mismatch at a crossing is the skew between two leaves of one
+region. The tree built on the first floorplan read 566 ps mean and 701 ps at
+most, because its clock gates drove up to 32 registers directly (up to
+321 ps of slew at TT), its root stood 345 um from the port behind small
+repeaters, and the port's driving cell was counted into every arrival. The
+clock report after every tree checks this budget.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~

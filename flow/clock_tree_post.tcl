@@ -2,61 +2,6 @@
 
 set block [ord::get_db_block]
 
-# SRAMs onto the nearest leaf
-# Each SRAM takes the leaf net, under its own clock net, whose driver lies
-# nearest its clock pin. A table whose divider gate clocks nothing else goes
-# back on that gate's output, which is then its leaf.
-proc nearest_leaf {root_net x y} {
-    set best ""
-    set best_distance 1e30
-    set pending [list $root_net]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[string match BUF* $master]} {
-                set output [[$iterm getInst] findITerm Y]
-                if {[$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            } elseif {[string match SDF* $master] || [string match DFF* $master]} {
-                incr loads
-            }
-        }
-        if {$loads == 0} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lassign [[$iterm getInst] getLocation] driver_x driver_y
-                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-                if {$distance < $best_distance} {
-                    set best $net
-                    set best_distance $distance
-                }
-            }
-        }
-    }
-    return $best
-}
-
-foreach entry $::usrx_srams {
-    lassign $entry inst root_net
-    set clock_pin [$inst findITerm clk]
-    lassign [$clock_pin getAvgXY] found x y
-    set leaf [nearest_leaf $root_net $x $y]
-    if {$leaf eq ""} {
-        set leaf $root_net
-    }
-    $clock_pin connect $leaf
-    puts "SRAM [$inst getName] on leaf [$leaf getName]"
-}
-
 # Timing repair against the built tree
 # The port budgets count from the registers' mean clock arrival, which exists
 # only now, so the SDC is read again before setup and hold repair. Clock tree
@@ -66,14 +11,98 @@ read_sdc $::env(USRX_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Tap balance
+# Each tap's tree is balanced in itself, but a tap nearer the port sees the
+# trunk earlier. A BUFx2 ahead of a tap buffer adds about 30 ps at SS, so the
+# earliest tap takes one at a time until the taps' mean register arrivals at
+# SS lie within one such stage.
+proc tap_of {iterm} {
+    for {set level 0} {$level < 16} {incr level} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        if {[string match clk_core_tap_* [$net getName]]} {
+            return [$net getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set iterm [[$driver getInst] findITerm A]
+        if {$iterm eq "NULL"} {
+            set iterm [[$driver getInst] findITerm CLK]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc tap_means {} {
+    set sums [dict create]
+    set counts [dict create]
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        if {$clock eq "pclk"} {
+            continue
+        }
+        dict for {pin corners} $pins {
+            set tap [tap_of [sta::sta_to_db_pin $pin]]
+            if {$tap eq "" || ![dict exists $corners slow]} {
+                continue
+            }
+            set sum [expr {[dict exists $sums $tap] ? [dict get $sums $tap] : 0.0}]
+            dict set sums $tap [expr {$sum + [dict get $corners slow]}]
+            dict incr counts $tap
+        }
+    }
+    return [dict map {tap sum} $sums {expr {1e12 * $sum / [dict get $counts $tap]}}]
+}
+
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delays 0
+for {set round 0} {$::env(USRX_CLOCK_TAPS) > 1 && $round < 8} {incr round} {
+    set means [tap_means]
+    if {[dict size $means] < 2} {
+        break
+    }
+    set order [lsort -real -stride 2 -index 1 $means]
+    lassign $order early early_mean
+    set late_mean [lindex $order end]
+    puts [format "Tap means at SS: %s" [join [dict values [dict map {tap mean} $means {format "%s %.1f ps" $tap $mean}]] ", "]]
+    if {$late_mean - $early_mean < 15.0} {
+        break
+    }
+    set tap_buffer [[[$block findNet $early] getFirstOutput] getInst]
+    set input [$tap_buffer findITerm A]
+    set feed [$input getNet]
+    set delay [odb::dbInst_create $block $delay_master "clock_tap_delay_$delays"]
+    set delay_net [odb::dbNet_create $block "clock_tap_delay_$delays"]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delay_net
+    $input disconnect
+    $input connect $delay_net
+    $delay setLocation {*}[$tap_buffer getLocation]
+    $delay setPlacementStatus PLACED
+    incr delays
+    estimate_parasitics -placement
+}
+if {$::env(USRX_CLOCK_TAPS) > 1} {
+    puts "Tap delay buffers: $delays"
+}
+
 # Scan chains in clock arrival order
 source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 
+# Slew and setup repair
+# Hold is repaired afterwards in sessions of one corner each.
 if {$::env(USRX_CTS_REPAIR)} {
     # A cloned gate group shares one enable net, which needs buffering first.
     repair_design_helper
-    repair_timing_helper
+    repair_timing_helper -setup
     detailed_placement
     check_placement -verbose
     estimate_parasitics -placement

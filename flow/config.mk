@@ -25,6 +25,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+# Typical corner, for the hand-off timing model only
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # Synthesis
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
@@ -53,7 +55,11 @@ export MACRO_ROWS_HALO_Y = 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export USRX_SCAN_CHAINS = 24
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/keep_out.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
+# A repair buffer on a long net can land over a symbol buffer, 25 um or more
+# from the nearest free row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 400}
 export PLACE_DENSITY = 0.55
 
 # Routing layers
@@ -66,18 +72,28 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export USRX_CTS_REPAIR ?= 1
-export USRX_GATE_CLUSTER ?= 24
+export USRX_LEAF_SINKS ?= 16
+export USRX_LEAF_SPAN ?= 20
+export USRX_TRUNK_SPACING ?= 150
+export USRX_CLOCK_TAPS ?= 1
 export USRX_CLOCK_LAYER ?= M7
-# Only the two port nets get a tree, so each clock gate drives its registers
-# directly. Insertion delay balancing is off: it strings delay buffers ahead of
-# the gates in place of balancing their registers.
-export CTS_ARGS ?= -clk_nets {clk_core pclk} -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-	-root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Only the trunk's last net and the pclk port net get a tree: its sinks are
+# the leaf drivers that the pre hook puts over every register cluster.
+# Buffers go about every 150 um, where a segment of trunk costs 29 ps per
+# 100 um at SS. Insertion delay balancing is off: it strings delay buffers
+# ahead of the gates in place of balancing their registers.
+export CTS_ARGS ?= -clk_nets {clk_core_root pclk} -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+	-distance_between_buffers 150 -apply_ndr half \
+	-root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN = 0
+# Sign-off's extracted slews read well above the placement estimates, so
+# repair_design works to a fifth below the Liberty limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing and finishing
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl
 export SKIP_REPORT_METRICS = 1
-# Timing is repaired once, after the tree, with placement parasitics. The
-# repair after global route is left out to keep the full run short.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired after the tree and again after global route with its
+# parasitics, which the project Makefile runs with the slow corner alone.
+export SKIP_INCREMENTAL_REPAIR = 0

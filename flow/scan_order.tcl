@@ -6,11 +6,13 @@
 # but is stitched again here: flops are grouped by the net that clocks them,
 # groups go from the latest clock arrival to the earliest in steps of
 # arrival_step, and within a step by location. A shift path then never
-# captures more than arrival_step after it launches.
+# captures more than arrival_step after it launches. The leaves of a balanced
+# tree spread over about 60 ps, so a step of 10 ps leaves several leaves in
+# each step, and the location order within it keeps most hops short.
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set arrival_step 4e-12
+set arrival_step 10e-12
 
 # Clock arrival of every register, the earliest over the corners
 set arrival {}
@@ -144,6 +146,19 @@ foreach flops $chains {
     set ordered [concat [lreplace $ordered $safe $safe] [list [lindex $ordered $safe]]]
     lappend orders $ordered
 }
+
+# Shift hop lengths
+set hops {}
+foreach ordered $orders {
+    foreach from [lrange $ordered 0 end-1] to [lrange $ordered 1 end] {
+        lassign [$from getLocation] from_x from_y
+        lassign [$to getLocation] to_x to_y
+        lappend hops [expr {double(abs($to_x - $from_x) + abs($to_y - $from_y)) / $micron}]
+    }
+}
+set long_hops [llength [lmap hop $hops {expr {$hop > 40 ? $hop : [continue]}}]]
+puts [format "Scan hops: %d, mean %.1f um, longest %.1f um, %d over 40 um" [llength $hops] \
+    [expr {[tcl::mathop::+ {*}$hops] / [llength $hops]}] [tcl::mathfunc::max {*}$hops] $long_hops]
 
 # Stitch again
 foreach inst $dropped {

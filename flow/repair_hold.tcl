@@ -1,0 +1,27 @@
+# Hold repair after the tree, one corner a session
+# The flow's "run" target calls this with CORNERS set to slow, then fast.
+# With both corners in one session the divided clocks take the slow latency
+# up to their gates, and hold repair would pad paths that miss at neither.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(USRX_REPAIR_INPUT) 4_cts.sdc
+
+# Port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(USRX_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc report_slack {label} {
+    puts "Hold repair $label: setup endpoints [sta::endpoint_violation_count max], worst [sta::worst_slack_cmd max];\
+        hold endpoints [sta::endpoint_violation_count min], worst [sta::worst_slack_cmd min]"
+}
+report_slack "$::env(CORNERS) before"
+
+repair_timing -hold -hold_margin $::env(USRX_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_slack "$::env(CORNERS) after"
+
+write_db $::env(RESULTS_DIR)/$::env(USRX_REPAIR_OUTPUT)

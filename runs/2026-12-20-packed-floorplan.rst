@@ -1,0 +1,185 @@
+Packed floorplan and leaf-driver clock tree
+===========================================
+
+The routed block of the first full pass read 566 ps mean and 701 ps at most
+of clk_core insertion at SS, 210 ps of skew, 321 ps of slew on gated register
+clock pins and 111 ps of port register skew. Its logic spread over 670 um of
+the strip and its tree was rooted 345 um from the port. This run packs the
+macros and logic into the western 435 um, hangs every register from a leaf
+driver of its own cluster, and reaches the tree from the port over a trunk of
+LVT buffers. It was judged at the clock tree step, with placement parasitics,
+before anything was routed. RTL unchanged since commit 4329eaa.
+
+Trunk segment
+-------------
+
+``scripts/trunk_segment.tcl`` places chains of five LVT clock buffers at
+fixed spacings, estimates the wire as M7 at double width (half the layer's
+resistance, its capacitance unchanged) and reports the third segment at SS:
+
+.. code-block:: text
+
+   buffer                 spacing_um   delay_ps ps_per_100um    slew_ps
+   BUFx12f_ASAP7_75t_L         150       42.9       28.6       45.9
+   BUFx12f_ASAP7_75t_L         200       54.5       27.3       67.6
+   BUFx16f_ASAP7_75t_L         150       43.8       29.2       42.3
+   BUFx16f_ASAP7_75t_L         200       55.2       27.6       63.2
+   BUFx24_ASAP7_75t_L          150       47.0       31.3       40.4
+
+The insertion budget in the specification (Physical plan, Clock tree) is
+built on 29 ps per 100 um at a 150 um spacing.
+
+Floorplan
+---------
+
+The symbol buffer pairs stand from x = 24 um, the estimate table at the east
+end with the estimator column west of it and the user table under symbol
+buffer 7. A hard blockage east of 434 um holds global placement west of it.
+The first two tries stopped in detailed placement: with the estimate table in
+the middle a repair buffer left over a symbol buffer was more than 500 sites
+from a free row (DPL-0036), and with the table at the east end the tap cells
+under the blockage counted as off their rows (DPL-0004, 3,843 cells). The
+blockage now comes out ahead of detailed placement, and its maximum
+displacement is raised. Floorplan check on the placed database of variant
+``c2``:
+
+.. code-block:: text
+
+   utilization 39.6% (cells 19921 um2, macros 27135 um2), target 52%
+   local density: worst 57.7% at x 60 to 80, y 140 to 160 um, 0 of 940 windows over 70%
+   clock reach: farthest sink 489.9 um from the clk_core pin (u_table_unit.u_estimate_table.u_sram), limit 690 um
+
+The same check on the first full pass's placement read a reach of 735 um and
+failed.
+
+Clock tree
+----------
+
+The pre hook cut every register group into clusters of at most 16 within
+20 um: 727 clock gates with 3,410 copies, 372 leaf buffers for free
+registers, and 56 port clusters (2 FFT, 33 LLR, 4 APB, 17 scan-out). Each
+driver was sized by its estimated load (1,408 ICGx1, 1,713 ICGx2, 1,014
+ICGx4, 2 ICGx8DC, 313 BUFx4, 51 BUFx5, 8 BUFx10). The trunk took three
+BUFx16f from the port to the centre of the drivers, and the tree builder saw
+5,027 sinks, with 554 leaf buffers and a depth of three to four.
+
+.. list-table:: Register clock arrivals from the clock report, placement parasitics (ps)
+   :header-rows: 1
+
+   * - Figure
+     - First full pass, routed, SS
+     - c2 at CTS, SS
+     - c2 at CTS, FF
+     - Target
+   * - clk_core insertion, mean / max
+     - 566 / 701
+     - 342 / 375
+     - 228 / 254
+     - 350
+   * - clk_core skew
+     - 210
+     - 72.5
+     - 56.1
+     - 80
+   * - clk_half and clk_qtr insertion, max
+     - 590 and 560
+     - 355 and 353
+     - 238 and 237
+     - 420
+   * - clk_half and clk_qtr skew
+     - 35 and 14
+     - 38 and 27
+     - 30 and 24
+     - 80
+   * - root-to-divided mismatch, clk_half and clk_qtr
+     - 73.5
+     - 36.4 and 26.4
+     - 27.9 and 20.9
+     - 80
+   * - SRAM clock arrivals
+     - 
+     - 351 to 369
+     - 
+     - 
+
+Only clk_core's maximum at SS misses. The latest register is in bank 2 of
+the map registers at x = 48 um: its clock runs east on the trunk to the
+tree's root at x = 197 um (142 ps) and back west through four levels of
+BUFx16f, two of them at 55 to 80 ps because they drive 9 to 17 loads over
+40 to 65 um with the clock wire estimated at M7's single width. The
+placement estimate does not see the double width of the upper levels.
+
+Three attempts at the insertion
+-------------------------------
+
+Each started from the same placed database and ran the clock tree step
+without repair, then the clock report at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - clk_core mean / max
+     - Skew
+   * - c2
+     - as above, buffers every 150 um
+     - 342 / 375
+     - 72.5
+   * - ex1
+     - leaf clusters of 10 within 30 um in the tree builder
+     - 344 / 387
+     - 87.1
+   * - ex2
+     - buffers every 80 um
+     - 344 / 368
+     - 61.2
+   * - ex3
+     - two taps, each strip's tree hung from its own tap buffer
+     - east tap mean 390, west tap mean 298, before balancing
+     - 
+
+The second tap did not shorten the way: the east strip's own tree took as
+long as the whole one, so ex3 was stopped before its taps were balanced.
+On the first floorplan the leaf drivers alone took the insertion from
+536 ps mean (record "Clock tree step of the flow") to 439, and the trunk
+left it at 450; the packed floorplan took it to 342. The best maximum is
+367.5 ps (ex2), 18 ps over the target at SS, and the target is met at FF.
+It stands in the pending list until the routed block is measured.
+
+Repair after the tree
+---------------------
+
+The post hook repaired slew and setup with both corners loaded (worst setup
++0.8 ps after it). Hold was then repaired in one session per corner
+(``make cts-hold``), since with both corners loaded the divided clocks take
+the slow latency at the fast corner too. The first hold session stopped at
+once on a wrong constraints file name and was run again.
+
+.. code-block:: text
+
+   Hold repair slow before: setup endpoints 23, worst -50.1 ps; hold endpoints 955, worst -171.2 ps
+   Hold repair slow after: setup endpoints 23, worst -50.0 ps; hold endpoints 0, worst 4.4 ps
+   Hold repair fast before: setup endpoints 0, worst 293.1 ps; hold endpoints 3708, worst -83.4 ps
+   Hold repair fast after: setup endpoints 0, worst 293.1 ps; hold endpoints 0, worst 2.5 ps
+
+The slow session inserted 1,640 hold buffers and the fast one 12,246. At FF
+the misses were almost all on the symbol buffers' write data (eight
+endpoints for each of the 256 bits, 2,048 in all) and address pins, whose
+typical-only view asks for about 50 ps of hold, with 100 on scan inputs and
+5 on D pins. Scan reordering left 31,092 shift hops, mean 5.1 um, longest
+236.8 um, 182 over 40 um.
+
+Time and memory
+---------------
+
+Floorplan 2.6 min, global placement 13.3 min (2.9 GB), resizing and detailed
+placement 4.3 min, clock tree step 10.8 min (3.2 GB), hold sessions 16 min,
+on 5 to 8 threads with other runs beside them.
+
+Not checked here
+----------------
+
+Every figure above rests on placement parasitics and on the SRAMs'
+typical-only views, so the SRAM figures are estimates. Routing, extraction
+and sign-off follow in the record of the routed block.
