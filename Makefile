@@ -9,7 +9,8 @@ PLACED_DB ?= $(RESULTS)/3_place.odb
 # on the command line. DFFHQx4 has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS_ANY = $(MAKE) -f $(FLOW_HOME)/Makefile \
+# The flow's own makefile runs one step at a time, also under make ci's lanes.
+ORFS_ANY = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD_DIR) \
 	NUM_CORES=$(NUM_CORES) \
