@@ -166,6 +166,20 @@ register after the decode. ``div_phase`` is ``count`` delayed by three
 registers, and reads 3 through a hold window and 0 in the cycles that reset
 forces.
 
+Two simulations hold the dividers to these rules. The divider phase check
+(``make divider-phase``) runs the clocking unit alone, with the kit's ICG
+model, through five resets and about 200 ``div_sync`` rises: single rises
+at every offset, rises inside and just before a hold window, repeated and
+random rises, ``div_sync`` held high, held across a reset, and rising in the
+first cycle after a release. Cycle by cycle it compares ``div_phase`` and
+the edges of every divider gate with the reference model's phase, checks
+that no divided period is shorter than nominal and that the gates of one
+clock agree, and fails when any of these cases is missing from the
+stimulus. It sees no traffic. The bench's ``div_sync`` run aligns the
+dividers about ten times, held, repeated and in pulses of one cycle, while
+two channels carry traffic, and checks ``div_phase`` against the model in
+every cycle and every LLR beat against the model's.
+
 Resets
 ------
 

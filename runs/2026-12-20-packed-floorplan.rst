@@ -170,12 +170,43 @@ typical-only view asks for about 50 ps of hold, with 100 on scan inputs and
 5 on D pins. Scan reordering left 31,092 shift hops, mean 5.1 um, longest
 236.8 um, 182 over 40 um.
 
+Global route
+------------
+
+Global route ran with the slow corner alone (``CORNERS=slow``), so that its
+repair saw no fast-corner latency on the divided clocks. No layer overflowed,
+and the routing resources are lightly used:
+
+.. code-block:: text
+
+   M2             2393971        484505           20.24%             0 /  0 /  0
+   M3             3228702        747431           23.15%             0 /  0 /  0
+   M4             2484464        375656           15.12%             0 /  0 /  0
+   M5             2674874        118863            4.44%             0 /  0 /  0
+   M6             1964150        209221           10.65%             0 /  0 /  0
+   M7             2103314         11141            0.53%             0 /  0 /  0
+   Total         14849475       1946817           13.11%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1395209 um
+
+repair_design fixed 73 slew misses with 133 buffers. repair_timing started
+at -39.7 ps on 29 endpoints (writer positions of the gathers, the demapper's
+chain, the equalizer's sums) and ended with none, and found no hold miss:
+
+.. code-block:: text
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -39.717 | ... |     29 |
+    final |       0 |      23 |       19 |      0 |     0 |    +0.0% |    0.189 | ... |      0 |
+
+The design area is 46,925 um2 with the macros. Detailed routing started from
+this database.
+
 Time and memory
 ---------------
 
 Floorplan 2.6 min, global placement 13.3 min (2.9 GB), resizing and detailed
 placement 4.3 min, clock tree step 10.8 min (3.2 GB), hold sessions 16 min,
-on 5 to 8 threads with other runs beside them.
+global route with its repair 23.1 min (4.3 GB), on 5 to 10 threads with
+other runs beside them.
 
 Not checked here
 ----------------

@@ -4,7 +4,8 @@ Runs
 One line per run of the flow. Slack and TNS are at SS in ns unless marked,
 from the flow's own reports at the stage reached, or from sessions of one
 corner each where the record says so, with ideal clocks before a clock tree;
-area is standard cells plus macros.
+area is standard cells plus macros. Time and peak memory are given per stage
+from the run on, with the thread count.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +19,7 @@ area is standard cells plus macros.
      - Overflow
      - DRC
      - Area (um2)
+     - Time and peak memory
      - Record
    * - first synthesis, CHANNELS 8 and 6
      - 224ab4d
@@ -28,6 +30,7 @@ area is standard cells plus macros.
      - 
      - 
      - 43,019 (8), 35,193 (6)
+     - 
      - First synthesis and the CHANNELS decision
    * - first placement
      - 224ab4d
@@ -38,6 +41,7 @@ area is standard cells plus macros.
      - routability 1.03
      - not run
      - 46,499
+     - 
      - First placement of the full design
    * - estimate table routing and grid trial
      - 224ab4d
@@ -48,10 +52,12 @@ area is standard cells plus macros.
      - 0
      - 0
      - 
+     - 
      - Routing and power trial of the estimate table
    * - clock tree trial
      - 224ab4d
      - clock tree on a copy
+     - 
      - 
      - 
      - 
@@ -68,6 +74,7 @@ area is standard cells plus macros.
      - routability 1.26
      - 
      - 
+     - 
      - Placement regions by unit
    * - speed script, re-pipelined RTL
      - 9223651
@@ -75,6 +82,7 @@ area is standard cells plus macros.
      - -0.112
      - -3.64
      - -0.014
+     - 
      - 
      - 
      - 
@@ -88,6 +96,7 @@ area is standard cells plus macros.
      - 
      - 
      - 
+     - 
      - Synthesis mapping for 1 GHz
    * - own delay script
      - 9223651
@@ -95,6 +104,7 @@ area is standard cells plus macros.
      - -0.144
      - -1.55
      - -0.014
+     - 
      - 
      - 
      - 
@@ -108,6 +118,7 @@ area is standard cells plus macros.
      - 
      - 
      - 46,904
+     - 
      - Placement of the re-pipelined design
    * - area script, 24 chains, reorder restart fix
      - a7412f9
@@ -118,6 +129,7 @@ area is standard cells plus macros.
      - routability 1.02
      - 
      - 47,052
+     - 
      - Placement of the re-pipelined design
    * - stock clock tree and global route
      - a7412f9
@@ -127,6 +139,7 @@ area is standard cells plus macros.
      - -1.263
      - 0
      - not run
+     - 
      - 
      - Stock clock tree and global route
    * - equalizer z and P over two stages, credit count
@@ -138,10 +151,12 @@ area is standard cells plus macros.
      - routability 1.02
      - 
      - 47,220
+     - 
      - Placement of the re-pipelined design
    * - clock tree with divider gates cloned per leaf
      - f7aa627
      - clock tree on a copy
+     - 
      - 
      - 
      - 
@@ -158,6 +173,7 @@ area is standard cells plus macros.
      - 
      - 
      - 
+     - 
      - Clock tree step of the flow
    * - first full pass, clock tree and repair
      - d9244b9
@@ -165,6 +181,7 @@ area is standard cells plus macros.
      - -0.0001
      - 
      - -0.004 (FF)
+     - 
      - 
      - 
      - 
@@ -178,10 +195,12 @@ area is standard cells plus macros.
      - 0
      - 
      - 
+     - 
      - First full pass to GDS
    * - first full pass, detailed route
      - d9244b9
      - detailed route, not finished at landing
+     - 
      - 
      - 
      - 
@@ -198,6 +217,7 @@ area is standard cells plus macros.
      - 0
      - 0 (router); sign-off drc passes
      - 49,751
+     - detailed route 3 h 06 min, 41.6 GB (12 threads)
      - Routed block, GDS and the first whole sign-off run
    * - timing ECO on the routed block
      - cdbe90e
@@ -208,4 +228,38 @@ area is standard cells plus macros.
      - 
      - 
      - 
+     - 
      - Routed block, GDS and the first whole sign-off run
+   * - packed floorplan (c2), clock tree and hold repair per corner
+     - f64ad5b
+     - clock tree, hold repaired at SS and FF
+     - -0.050 (SS session, 23 endpoints)
+     - 
+     - +0.002 (FF)
+     - 
+     - 
+     - 46,582
+     - floorplan 2.6 min, global placement 13.3 min (2.9 GB), resizing and detailed placement 4.3 min, clock tree 10.8 min (3.2 GB), hold 16 min; 5 to 8 threads
+     - Packed floorplan and leaf-driver clock tree
+   * - packed floorplan (c2), global route
+     - f64ad5b
+     - global route with repair at SS
+     - +0.0002
+     - 0
+     - no miss at SS
+     - 0
+     - 
+     - 46,925
+     - 23.1 min, 4.3 GB (10 threads)
+     - Packed floorplan and leaf-driver clock tree
+   * - clock tree attempts ex1, ex2, ex3
+     - f64ad5b
+     - clock tree without repair, clock report at SS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - about 10 min each, 3.1 GB (4 threads)
+     - Packed floorplan and leaf-driver clock tree

@@ -103,7 +103,8 @@ def coverage(rows, rises, resets, expected):
         "rise during a hold window": sum(1 for t in rises if any(r < t < r + 8 for r in changing)),
         "rise within the four cycles of a hold window": sum(1 for t in rises if any(r + 4 <= t < r + 8 for r in changing)),
         "div_sync held high for 8 cycles or more": 0,
-        "div_sync held high across a reset": sum(1 for t in rises if t - 2 in releases),
+        "div_sync held high across a reset": sum(1 for t in rises if t - 2 in releases and rows[t - 2]["sync"] == "1"),
+        "rise in the first cycle after a release": sum(1 for t in rises if t - 2 in releases and rows[t - 2]["sync"] == "0"),
         "reset in mid-run": len(resets) - 1,
     }
     run = 0

@@ -204,12 +204,28 @@ module divider_phase_tb;
     core_rst_n = 1'b1;
     idle(40);
 
-    // rises after the last release
+    // rises after the third release
     for (step = 0; step < 8; step = step + 1) begin
       gap = 9 + 3 * step;
       sync_pulse(1, gap);
     end
     idle(40);
+
+    // fourth reset, a rise in the first cycle after the release
+    // The sample register is still cleared in that cycle, so the rise takes
+    // effect one cycle later and must last two.
+    core_rst_n = 1'b0;
+    idle(20);
+    core_rst_n = 1'b1;
+    sync_pulse(2, 40);
+
+    // fifth reset, div_sync rising with the release and held
+    core_rst_n = 1'b0;
+    idle(20);
+    core_rst_n = 1'b1;
+    div_sync = 1'b1;
+    idle(12);
+    sync_level(1'b0, 40);
 
     $fdisplay(log_file, "end");
     $fclose(log_file);
