@@ -51,3 +51,24 @@ The second run (commit a46a5fe, 334 s) passed both items with six survivors:
 Each new test was seen to fail on a hand-made copy of the RTL with its
 mutant. The queue admission mutant stays a survivor; the check's bars allow
 for it.
+
+Later runs
+----------
+
+The specification now bounds an APB table access at 14 pclk cycles under
+full record traffic and states the cycle in which the operation queue
+admits an offered lookup or APB operation (Operation queue and table port
+schedule). The bench times every table access in a new run,
+``apb_latency``, and a copy of the RTL that admits APB operations only into
+an empty queue fails it. The admission mutant does not: a cycle-by-cycle
+model of the queue gives a worst wait of 64 core cycles for both the design
+and the mutant, and the bench measured 11 pclk cycles on both. An assertion
+on the queue's admission rule failed five of the twelve runs on the mutant
+copy, but it watches signals inside the design, which the sign-off design
+check forbids and the mutants check's build of the RTL renames, so it is
+not part of the bench. ``signoff run signoff/usrx.toml --only mutants -j 4``
+on the working tree of commit dcc6aeb passed both bars in 512 s (30 of 30
+and 19 of 20); the one survivor is still mutant 103, this one. A test
+through the ports would need an APB write of an estimate entry between two
+first-symbol records, with the order at the ports specified, which the
+interface document does not yet do.

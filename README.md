@@ -64,29 +64,32 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/usrx.toml --only lock,design,bench,coverage,mutants`,
-the four-state reset and divider phase checks, the flow through global
-placement, `signoff run --early` on the placed database and the floorplan
-check; it takes 35 to 55 minutes on this machine, depending on its load.
-`make signoff` builds everything from synthesis to GDS (`make finish`, more
-than four hours here, three of them in detailed route at up to 42 GB), runs
-the timing ECO on the routed database (`make eco`: setup and hold repair at
-SS, hold repair at FF, each in a session of one corner, then routing of the
-changed nets and the ECO's own GDS), then the whole `signoff run
-signoff/usrx.toml -D variant=eco` and the project's own checks on the ECO's
-database: four-state reset, divider phase, scan flush, the floorplan check
-(utilization, SLVT share, macros, pins, chains), the clock report at SS and
-FF, and the hand-off views (`make views`: GDS, LEF, a timing model per
-corner, netlist, SPEF and both modes' SDC, in `build/views`). It fails when
-any of them fails. The ECO stage has not yet run to its end (run record
-"Routed block, GDS and the first whole sign-off run"), so `make signoff` has
-not run from a clean checkout either. Other targets: `make cases`
-(regenerates `tests/cases/` from the model; the generated files are
-committed), `make synth`, `make place`, `make early`, `make
-check-floorplan`, `make four-state-reset`, `make divider-phase`, `make
-scan-flush`, `make clock-report` (on any database, `CLOCK_DB=`), `make
-cts-variant` (the flow's clock tree step without repair on a copy of the
-placement) and `make route-trial`.
+It runs two lanes side by side. One runs `signoff run signoff/usrx.toml
+--only lock,design,bench,coverage,mutants -j 6`, then the four-state reset
+and divider phase checks. The other runs the flow through global placement
+on 8 threads, `signoff run --early` on the placed database and the
+floorplan check (utilization, SLVT share, local density, clock reach,
+macros, pins, chains). Each lane takes about 15 to 20 minutes on this
+machine when it is otherwise idle. `make signoff` builds everything from
+synthesis to GDS (`make finish`: placement, the clock tree, hold repair in
+one session per corner, global route with its repair at SS, detailed
+route, fill and GDS), runs the timing ECO on the routed database (`make
+eco`: setup and hold repair at SS, hold repair at FF, each in a session of
+one corner, then routing of the changed nets and the ECO's own GDS), then
+the whole `signoff run signoff/usrx.toml -D variant=eco` and the project's
+own checks on the ECO's database: four-state reset, divider phase, scan
+flush, the floorplan check, the clock report at SS and FF, and the hand-off
+views (`make views`: GDS, LEF, a timing model per corner at SS, TT and FF,
+netlist, SPEF and a stand-alone SDC per mode in `build/views`, read back by
+`make check-views`). It fails when any of them fails. It has not yet run
+end to end from a clean checkout. Other targets: `make cases` (regenerates
+`tests/cases/` from the model; the generated files are committed), `make
+synth`, `make place`, `make cts` and `make cts-hold`, `make global-route`,
+`make early`, `make check-floorplan`, `make four-state-reset`, `make
+divider-phase`, `make scan-flush`, `make clock-report` (on any database,
+`CLOCK_DB=`), `make cts-variant` and `make route-trial`. `VARIANT=` runs
+the flow's targets in a variant folder of the build. The trunk segment
+measurement behind the clock budget is `scripts/trunk_segment.tcl`.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang,
