@@ -200,6 +200,31 @@ chain, the equalizer's sums) and ended with none, and found no hold miss:
 The design area is 46,925 um2 with the macros. Detailed routing started from
 this database.
 
+Detailed route stopped by the memory limit
+------------------------------------------
+
+Detailed route of the global route database ran alone on the machine with
+12 threads. Pin access took 15.6 min at 2.9 GB. The router's memory stood
+at 4.8 GB when routing began and rose with its workers, to 28.7 GB at 10%
+of the first iteration and 47.0 GB at its peak. The first iteration ended
+with 54,915 violations after 45 min, and the kernel stopped the router in
+the second at 49.0 GB, after 1 h 16 min:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 54915.
+   [INFO DRT-0267] cpu time = 08:17:52, elapsed time = 00:44:45, memory = 43673.76 (MB), peak = 47043.16 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 54915 violations.
+       elapsed time = 00:09:55, memory = 45777.03 (MB).
+   Command terminated by signal 9
+
+Since nearly all of the memory comes with the workers, about 2 to 3.5 GB
+each, the router must run on fewer threads to stay under 40 GB. The first
+iteration's violation count equals the first full pass's (56,374), although
+global route used only 13% of the resources here, so the count is not set
+by congestion.
+
 Time and memory
 ---------------
 

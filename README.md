@@ -9,54 +9,58 @@ max-log LLRs to the LDPC decoders on a 240-bit valid/ready bus at 250 MHz.
 Firmware configures it over APB. The block is one flat level, `usrx`, of
 about 120,000 cells and ten SRAMs.
 
-![Cells of the routed block, wires not drawn: symbol buffers along the north edge, the upright estimate table in the middle, map registers (orange), table unit (green), reorder (pink), equalizer (red), LLR output (blue); grey is logic whose names synthesis flattened](doc/images/usrx_routed.png)
+![Cells of the packed floorplan's placement: symbol buffers along the north edge from the west, the user and estimate tables at the east end of the logic, map registers (orange), table unit (green), reorder (pink), equalizer (red), demapper (yellow), LLR output (blue); the east 250 um of the core holds only decap and filler; grey is logic whose names synthesis flattened](doc/images/usrx_placed.png)
 
-The picture shows the cells of the routed block of the first full pass (RTL
-of commit 4329eaa, flow of commit d9244b9), 691 x 174 um, with decap and
-filler cells left out. The block is flat, a single hardened level, so flat
-timing across a hierarchy does not apply. The RTL is frozen (run record "RTL freeze"),
+The picture shows the cells of the packed floorplan's placed database
+(variant c2 of commit f64ad5b), 691 x 174 um, drawn by
+`scripts/layout_dump.tcl` and `scripts/layout_picture.py`. The block is flat, a single hardened level, so flat timing across
+a hierarchy does not apply. The RTL is frozen (run record "RTL freeze"),
 with the core at 689.04 x 172.26 um.
 
 ## Targets and results
 
-Figures come from the routed block of the first full pass and its whole
+The design is not signed off. The floorplan and clock tree were redesigned
+after the first full pass (run record "Packed floorplan and leaf-driver
+clock tree"; flow of commit f64ad5b, RTL unchanged since 4329eaa), and the
+new layout has reached global route: its detailed route was stopped by the
+machine's memory limit at 49 GB on 12 threads, so it has no routed
+database, extraction or sign-off run yet. The table gives the packed
+floorplan's figures at the clock tree step and global route, with estimated
+parasitics, next to the first full pass's routed figures and its whole
 sign-off run (run record "Routed block, GDS and the first whole sign-off
-run"; RTL of commit 4329eaa, flow of commit d9244b9) unless the row names
-another run. Each run has a record in `runs/`, listed in `runs/runs.rst`.
-The design is not signed off: the whole sign-off run ends in SIGNOFF FAIL
-on slack, electrical slew and two clock items, while its other 25 checks
-pass (among them equiv, rtl, gatesim, crossings, routing, drc, lvs and ir).
-The failing items stand in `signoff/pending` with the misses of the
-project's own scripts. The timing ECO on the routed database (`make eco`)
-has repaired the database but not yet routed it, so none of its figures is
-shown here.
+run"; flow of commit d9244b9), which are the last sign-off figures. The
+open items stand in `signoff/pending`.
 
-Closed: function, coverage and mutants, the netlist checks, crossings,
-routing, DRC, LVS, IR drop, the root-to-divided mismatch, SLVT share, scan
-and the outline. Open: setup and hold after extraction, slew on data and
-clock pins, port register skew, clock insertion and clk_core skew, and the
-utilization.
+Closed on the RTL and on the first pass's routed netlist: function,
+throughput, coverage and mutants, the netlist checks, crossings, routing,
+DRC, LVS, IR drop, SLVT share, scan and the outline. Closed on the packed
+floorplan at the clock tree step: divided clock insertion, skew in every
+domain and the root-to-divided mismatch, at SS and FF (not yet on a routed
+database). Open: a routed database of the packed floorplan and its
+sign-off run (setup, hold, slew, clock pin slew, port register skew),
+clk_core insertion at SS (375 ps against 350), detailed route memory, and
+the utilization.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Packed floorplan (f64ad5b), estimated | First pass, routed (d9244b9) |
 |---|---|---|---|
-| Throughput | 819.0 M subcarriers/s | 819.2 on the RTL; the workload run also passes on the synthesized and the routed netlist | sign-off bench and gatesim |
-| Setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | -148 ps, 169 of 65,882 endpoints (miss) | sign-off slack, routed block |
-| Hold at SS, TT and FF | slack >= 0 | -23 ps at SS, -31 ps at TT, -40 ps at FF (407 endpoints at FF; miss) | sign-off slack, routed block |
-| Slew | sign-off: Liberty's 320 ps, and 60 ps on clock pins | 565 pins over 320 ps at SS; clock pins up to 321 ps at TT (misses) | sign-off electrical and clocks |
-| Cells | 100,000 planned ceiling, 1.5 times for logic cells | 119,760 synthesized (size check passes); 150,917 on the routed block | sign-off size; floorplan check |
-| SLVT share | at most 32% | 5.0% of cells | floorplan check, routed block |
-| Outline | 4:1, long edges north and south | die 691.20 x 174.42 um, core 689.04 x 172.26 um, fixed at RTL freeze | RTL freeze |
-| Starting utilization | 52% | 41.9% on the routed block (miss: the upright estimate table sets the height) | floorplan check, routed block |
-| Insertion delay | 350 ps core, 420 ps divided | clk_core 566 mean, 701 max at SS, 451 max at FF; divided 590 and 560 max at SS, 374 and 355 at FF (a miss at SS) | clock report, routed block |
-| Skew | 80 ps in each domain | clk_core 210 ps at SS, 140 ps at FF (a miss); clk_half 35, clk_qtr 14, pclk 3 at SS | same |
-| Root-to-divided mismatch | 80 ps at every crossing register, SS and FF | 73.5 ps at SS, 46.7 ps at FF (met) | same |
-| Port register skew | 50 ps (sign-off) | clk_core port registers 111 ps at SS (miss) | sign-off clocks |
-| Scan | chains of about 1,500 flops at most | 24 chains of 1,348 or 1,349 flops (92 on pclk); flush of every chain passes on the routed netlist | scan flush, routed block |
-| Static IR drop | 2.5% per rail | 0.89% on VDD and VSS at TT, 76.7 mW on the bench's workload, fed over the M9 pins | sign-off ir |
-| Routing layers | signals M1 to M7, power M8 and M9 | detailed route clean in ten iterations, 1.32 m of wire; sign-off drc and lvs pass | routed block |
-| Netlist checks | sign-off's gatesim, equiv, rtl, structure, crossings | all pass on the routed netlist | sign-off run, routed block |
-| Coverage | 90% of lines and branches | 98.7% and 98.4% | coverage |
-| Mutants | 85% of 30, 70% of 20 in control | both bars pass; one survivor (queue admission delay) | sign-off mutants |
+| Throughput | 819.0 M subcarriers/s | (RTL unchanged) | 819.2 on the RTL; passes on the synthesized and the routed netlist (sign-off bench, gatesim) |
+| Setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | +0.2 ps at global route, after its repair | -148 ps, 169 of 65,882 endpoints (sign-off slack) |
+| Hold at SS, TT and FF | slack >= 0 | met at SS and FF after the per-corner repair at the tree (13,886 hold buffers, most on the SRAM inputs) | -23 ps at SS, -31 ps at TT, -40 ps at FF (sign-off slack) |
+| Slew | sign-off: Liberty's 320 ps, and 60 ps on clock pins | leaf drivers with at most 16 registers, sized for about 45 ps at TT; 73 slew misses fixed at global route | 565 pins over 320 ps at SS; clock pins up to 321 ps at TT |
+| Cells | 100,000 planned ceiling | 119,772 synthesized | 119,760 synthesized (size check passes); 150,917 on the routed block |
+| SLVT share | at most 32% | 6.2% of cells at placement | 5.0% of cells |
+| Outline | 4:1, long edges north and south | die 691.20 x 174.42 um, core 689.04 x 172.26 um, fixed at RTL freeze | same |
+| Starting utilization | 52% | 39.6% at placement (miss: the upright estimate table sets the height) | 41.9% |
+| Local density | 70% in any 20 x 20 um window (specification) | worst 57.7% at placement | not measured |
+| Insertion delay | 350 ps core, 420 ps divided | clk_core 342 mean, 375 max at SS (best attempt 367.5), 254 max at FF; divided 355 and 353 max at SS | clk_core 566 mean, 701 max at SS |
+| Skew | 80 ps in each domain | clk_core 72.5 at SS, 56.1 at FF; clk_half 38, clk_qtr 27, pclk 14 at SS | clk_core 210 ps at SS |
+| Root-to-divided mismatch | 80 ps at every crossing register, SS and FF | 36.4 and 26.4 ps at SS, 27.9 and 20.9 ps at FF | 73.5 at SS, 46.7 at FF |
+| Port register skew | 50 ps (sign-off) | not yet judged | 111 ps at SS |
+| Scan | chains of about 1,500 flops at most | 24 chains of 1,348 or 1,349 flops; 31,092 shift hops, mean 5.1 um, 182 over 40 um | flush of every chain passes on the routed netlist |
+| Static IR drop | 2.5% per rail | not yet judged | 0.89% at TT, 76.7 mW on the workload (sign-off ir) |
+| Routing | signals M1 to M7, power M8 and M9; detailed route under 40 GB | global route with no overflow, 13% of the resources; detailed route stopped at 49 GB on 12 threads | detailed route clean in ten iterations, 41.6 GB; sign-off drc and lvs pass |
+| Coverage | 90% of lines and branches | (RTL unchanged) | 98.7% and 98.4% |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20; one survivor (queue admission delay) | same |
 
 ## Running it
 
