@@ -219,11 +219,31 @@ the second at 49.0 GB, after 1 h 16 min:
        elapsed time = 00:09:55, memory = 45777.03 (MB).
    Command terminated by signal 9
 
-Since nearly all of the memory comes with the workers, about 2 to 3.5 GB
-each, the router must run on fewer threads to stay under 40 GB. The first
+A second start from the same database on 6 threads, beside the clock tree
+runs below, used the same memory at the same points and took twice as
+long, so it was stopped there:
+
+.. list-table:: Router memory in the first iteration
+   :header-rows: 1
+
+   * - Threads
+     - at 10%
+     - at 20%
+     - elapsed at 20%
+   * - 12
+     - 28.7 GB
+     - 35.3 GB
+     - 9.3 min
+   * - 6
+     - 27.7 GB
+     - 34.1 GB
+     - 18.9 min
+
+The memory does not come with the router's threads, so fewer threads will
+not bring it under 40 GB, and what holds it is not yet known. The first
 iteration's violation count equals the first full pass's (56,374), although
-global route used only 13% of the resources here, so the count is not set
-by congestion.
+global route used only 13% of the resources here, so neither the count nor
+the memory is set by congestion.
 
 Time and memory
 ---------------
