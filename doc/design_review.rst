@@ -347,10 +347,10 @@ Liberty and LEF views.
        tree to the farthest sink reads 333 ps at SS (361 ps as a binary
        H-tree), not the 300 ps of a per-length budget, before detours.
      - serious
-     - The budget in the specification counts levels as well as length, and
-       the port's driving cell is no longer counted into the clock's
-       insertion (the chip's clock tree drives the pin, given as a 40 ps
-       transition).
+     - The budget in the specification counts levels as well as length. A
+       40 ps transition in place of the port driver on the clock pins was
+       tried and taken out, because the specification's BUFx2 drives every
+       input.
      - clock report at CTS, SS and FF
    * - F3
      - The gate copies were RVT in the wrapper: ICGx5_R takes 64 ps at SS

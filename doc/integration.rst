@@ -46,17 +46,16 @@ only the built tree can tell, so we evaluate it on the final database with
 both corners loaded and write every constraint out. Each port delay then
 carries the ``-reference_pin`` of the register nearest that mean at SS and
 FF. The port environment that the block was closed against stays in the SDC: a
-BUFx2_ASAP7_75t_R driving every data input, a 40 ps transition on clk_core and
-pclk, and 4 fF on every port.
+BUFx2_ASAP7_75t_R driving every input, the clock pins too, and 4 fF on every
+port.
 
 We write each timing model in a session of its own corner. With both corners
 loaded, the fast model would get the slow corner's clock to output and hide
 hold misses at the top. The model is written from the functional SDC without
 its driving cells, because the model writer would add the driving cell's
-delay to every arc, while the top drives the pins with its own cells. The model writer also leaves the port delays, loads
-and derates out of the arcs, since the top applies its own. The 40 ps
-transition on the clock pins stays, so the arcs assume that slew there. The
-models contain:
+delay to every arc, while the top drives the pins with its own cells. The
+model writer also leaves the port delays, loads and derates out of the
+arcs, since the top applies its own. The models contain:
 
 - a setup and a hold arc from each input to its clock port, one figure for a
   rising and one for a falling input,

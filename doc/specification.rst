@@ -716,9 +716,10 @@ Leaf drivers
 
 Trunk
     A chain of LVT BUFx16f runs from the clk_core pin along the middle of
-    the strip to the centre of the leaf drivers, one every 150 um. The chip's
-    clock tree drives the pin, so the constraints give the clock ports a
-    40 ps transition instead of the small driving cell of the signal inputs.
+    the strip to the centre of the leaf drivers, one every 150 um. The
+    specification's port driver (BUFx2) drives every input, the clock pins
+    too, so its delay into the first trunk buffer (about 30 ps at SS) counts
+    into every arrival.
 
 Distribution
     The tool's tree builder runs on the trunk's last net and the pclk port
@@ -738,6 +739,8 @@ of four to eight.
 
    * - Stage
      - Delay
+   * - Port driver (BUFx2) into the first trunk buffer
+     - 30 ps
    * - Trunk, port to the centre of the sinks (about 220 um)
      - 90 ps
    * - Three branch levels to the last level (about 300 um with detours)
@@ -747,20 +750,22 @@ of four to eight.
    * - Leaf driver
      - 45 ps
    * - Total
-     - 295 ps against 350 ps
+     - 325 ps against 350 ps
 
 Each 100 um added to the logic's length adds about 30 ps on the trunk and
-30 ps in the branches, so the packed floorplan (435 um) leaves about 55 ps of
+30 ps in the branches, so the packed floorplan (435 um) leaves about 25 ps of
 margin, and the first floorplan (670 um) could not meet the budget. The
+tree built on the packed floorplan reads 400 ps at most at SS (placement
+parasitics), because the tree builder's branch levels take 55 to 80 ps each
+where the budget allows about 45, so the budget is not yet met. The
 divided clocks come through the same distribution and a divider gate copy in
 place of a leaf buffer, so their insertion equals clk_core's within the few
 picoseconds between two leaf drivers, well under their 420 ps budget, and the
 root-to-divided mismatch at a crossing is the skew between two leaves of one
 region. The tree built on the first floorplan read 566 ps mean and 701 ps at
 most, because its clock gates drove up to 32 registers directly (up to
-321 ps of slew at TT), its root stood 345 um from the port behind small
-repeaters, and the port's driving cell was counted into every arrival. The
-clock report after every tree checks this budget.
+321 ps of slew at TT), and its root stood 345 um from the port behind small
+repeaters. The clock report after every tree checks this budget.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~

@@ -185,13 +185,15 @@ foreach gate $gates {
 puts "Clock gates: [llength $gates], copies added: $gate_copies"
 
 # Leaf buffers for the free registers of each root
+# A net never takes its driver's name, since the netlist would then declare
+# the name twice.
 set leaf_buffers 0
 foreach port {clk_core pclk} {
     set root [[$block findBTerm $port] getNet]
     foreach entry [leaf_clusters $root $leaf_sinks $span_dbu] {
         lassign $entry group cluster
         set buffer [odb::dbInst_create $block $leaf_buffer "leaf_${port}_$leaf_buffers"]
-        set leaf_net [odb::dbNet_create $block "leaf_${port}_$leaf_buffers"]
+        set leaf_net [odb::dbNet_create $block "leaf_net_${port}_$leaf_buffers"]
         $leaf_net setSigType CLOCK
         [$buffer findITerm A] connect $root
         [$buffer findITerm Y] connect $leaf_net
@@ -344,7 +346,7 @@ set net $port_net
 for {set stage 0} {$stage <= $stages} {incr stage} {
     set x [expr {$start_x + ($end_x - $start_x) * $stage / $stages}]
     set last [expr {$stage == $stages}]
-    set net_name [expr {$last ? [tap_name [expr {$tap_count - 1}] $tap_count] : "clock_trunk_$stage"}]
+    set net_name [expr {$last ? [tap_name [expr {$tap_count - 1}] $tap_count] : "clock_trunk_net_$stage"}]
     set net [clock_buffer "clock_trunk_$stage" $net_name $trunk_buffer $net $x [expr {$last ? $end_y : $trunk_y}]]
     lappend trunk [list $x $net]
 }
@@ -374,4 +376,4 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
 }
 set ::env(CTS_ARGS) [string map [list clk_core_root [join $tap_nets]] $::env(CTS_ARGS)]
 puts "Clock trunk: [llength $trunk] buffers"
-detailed_placement
+detailed_placement {*}$::env(USRX_DPL_ARGS)

@@ -78,7 +78,7 @@ for {set round 0} {$::env(USRX_CLOCK_TAPS) > 1 && $round < 8} {incr round} {
     set input [$tap_buffer findITerm A]
     set feed [$input getNet]
     set delay [odb::dbInst_create $block $delay_master "clock_tap_delay_$delays"]
-    set delay_net [odb::dbNet_create $block "clock_tap_delay_$delays"]
+    set delay_net [odb::dbNet_create $block "clock_tap_delay_net_$delays"]
     $delay_net setSigType CLOCK
     [$delay findITerm A] connect $feed
     [$delay findITerm Y] connect $delay_net
@@ -103,7 +103,7 @@ if {$::env(USRX_CTS_REPAIR)} {
     # A cloned gate group shares one enable net, which needs buffering first.
     repair_design_helper
     repair_timing_helper -setup
-    detailed_placement
+    detailed_placement {*}$::env(USRX_DPL_ARGS)
     check_placement -verbose
     estimate_parasitics -placement
 }

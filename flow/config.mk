@@ -57,9 +57,11 @@ export USRX_SCAN_CHAINS = 24
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/keep_out.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
-# A repair buffer on a long net can land over a symbol buffer, 25 um or more
-# from the nearest free row.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 400}
+# A repair or hold buffer can land over a symbol buffer, 25 um or more from
+# the nearest free row. The flow clears its own variable after placement, so
+# the hooks take the project's copy.
+export USRX_DPL_ARGS = -max_displacement {1500 400}
+export DETAIL_PLACEMENT_ARGS = $(USRX_DPL_ARGS)
 export PLACE_DENSITY = 0.55
 
 # Routing layers

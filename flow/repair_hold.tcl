@@ -19,9 +19,11 @@ proc report_slack {label} {
 report_slack "$::env(CORNERS) before"
 
 repair_timing -hold -hold_margin $::env(USRX_HOLD_MARGIN) -verbose
-detailed_placement
+detailed_placement {*}$::env(USRX_DPL_ARGS)
 check_placement -verbose
 estimate_parasitics -placement
 report_slack "$::env(CORNERS) after"
 
+# Hold buffers come without supply connections
+global_connect
 write_db $::env(RESULTS_DIR)/$::env(USRX_REPAIR_OUTPUT)

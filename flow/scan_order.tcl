@@ -8,7 +8,7 @@
 # arrival_step, and within a step by location. A shift path then never
 # captures more than arrival_step after it launches. The leaves of a balanced
 # tree spread over about 60 ps, so a step of 10 ps leaves several leaves in
-# each step, and the location order within it keeps most hops short.
+# each step, and the nearest-first order within it keeps most hops short.
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -97,6 +97,10 @@ proc clock_net_of {inst} {
     return [[$inst findITerm CLK] getNet]
 }
 
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 set total_violations 0
 set orders {}
 foreach flops $chains {
@@ -104,7 +108,7 @@ foreach flops $chains {
     foreach inst $flops {
         dict lappend groups [[clock_net_of $inst] getName] $inst
     }
-    set keyed {}
+    set steps [dict create]
     dict for {net members} $groups {
         set times {}
         set xs {}
@@ -121,18 +125,49 @@ foreach flops $chains {
         }
         set latest [tcl::mathfunc::max {*}$times]
         set step [expr {int(floor($latest / $arrival_step))}]
-        set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        set band [expr {int($centre_y / (10 * $micron))}]
-        set along [expr {$band % 2 ? -$centre_x : $centre_x}]
-        set members [lsort -command [list apply {{a b} {
-            expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
-        }}] $members]
-        lappend keyed [list $step $band $along $members]
+        set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        dict lappend steps $step [list $centre $members]
     }
+
+    # Within a step, the nearest leaf next and the nearest flop next
+    # Each hop then runs to the nearest flop that keeps the arrival order,
+    # so a long hop is left only where a step's leaves lie far apart.
     set ordered {}
-    foreach entry [lsort -integer -decreasing -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-        lappend ordered {*}[lindex $entry 3]
+    set here [lindex [dict get $steps [lindex [lsort -integer -decreasing [dict keys $steps]] 0]] 0 0]
+    foreach step [lsort -integer -decreasing [dict keys $steps]] {
+        set pending [dict get $steps $step]
+        while {[llength $pending]} {
+            set best 0
+            set best_distance 1e30
+            set index 0
+            foreach leaf $pending {
+                set distance [distance $here [lindex $leaf 0]]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            set members [lindex $pending $best 1]
+            set pending [lreplace $pending $best $best]
+            while {[llength $members]} {
+                set nearest 0
+                set nearest_distance 1e30
+                set index 0
+                foreach inst $members {
+                    set distance [distance $here [$inst getLocation]]
+                    if {$distance < $nearest_distance} {
+                        set nearest $index
+                        set nearest_distance $distance
+                    }
+                    incr index
+                }
+                set inst [lindex $members $nearest]
+                set members [lreplace $members $nearest $nearest]
+                lappend ordered $inst
+                set here [$inst getLocation]
+            }
+        }
     }
 
     # A chain never ends on a synchronizer's first stage.

@@ -63,6 +63,13 @@ ICGx4, 2 ICGx8DC, 313 BUFx4, 51 BUFx5, 8 BUFx10). The trunk took three
 BUFx16f from the port to the centre of the drivers, and the tree builder saw
 5,027 sinks, with 554 leaf buffers and a depth of three to four.
 
+The tree was built and first reported with a 40 ps transition on the
+clock ports in place of the port driver, a constraint that sign-off's sdc
+check refused afterwards (the specification's BUFx2 drives every input).
+The table gives the clock report of the same database with the committed
+constraints, whose port driver adds 25 ps at SS and 8 ps at FF to every
+arrival and changes nothing else.
+
 .. list-table:: Register clock arrivals from the clock report, placement parasitics (ps)
    :header-rows: 1
 
@@ -73,8 +80,8 @@ BUFx16f from the port to the centre of the drivers, and the tree builder saw
      - Target
    * - clk_core insertion, mean / max
      - 566 / 701
-     - 342 / 375
-     - 228 / 254
+     - 367 / 400
+     - 236 / 262
      - 350
    * - clk_core skew
      - 210
@@ -83,8 +90,8 @@ BUFx16f from the port to the centre of the drivers, and the tree builder saw
      - 80
    * - clk_half and clk_qtr insertion, max
      - 590 and 560
-     - 355 and 353
-     - 238 and 237
+     - 380 and 378
+     - 247 and 246
      - 420
    * - clk_half and clk_qtr skew
      - 35 and 14
@@ -98,13 +105,14 @@ BUFx16f from the port to the centre of the drivers, and the tree builder saw
      - 80
    * - SRAM clock arrivals
      - 
-     - 351 to 369
+     - 377 to 394
      - 
      - 
 
-Only clk_core's maximum at SS misses. The latest register is in bank 2 of
-the map registers at x = 48 um: its clock runs east on the trunk to the
-tree's root at x = 197 um (142 ps) and back west through four levels of
+Only clk_core's insertion at SS misses, by 17 ps on the mean and 50 ps at
+most. The latest register is in bank 2 of the map registers at x = 48 um:
+its clock runs east on the trunk to the tree's root at x = 197 um (142 ps
+with the 40 ps transition) and back west through four levels of
 BUFx16f, two of them at 55 to 80 ps because they drive 9 to 17 loads over
 40 to 65 um with the clock wire estimated at M7's single width. The
 placement estimate does not see the double width of the upper levels.
@@ -113,7 +121,9 @@ Three attempts at the insertion
 -------------------------------
 
 Each started from the same placed database and ran the clock tree step
-without repair, then the clock report at SS.
+without repair, then the clock report at SS, all with the 40 ps
+transition on the clock ports, so the committed constraints add 25 ps to
+each figure.
 
 .. list-table::
    :header-rows: 1
@@ -143,9 +153,10 @@ The second tap did not shorten the way: the east strip's own tree took as
 long as the whole one, so ex3 was stopped before its taps were balanced.
 On the first floorplan the leaf drivers alone took the insertion from
 536 ps mean (record "Clock tree step of the flow") to 439, and the trunk
-left it at 450; the packed floorplan took it to 342. The best maximum is
-367.5 ps (ex2), 18 ps over the target at SS, and the target is met at FF.
-It stands in the pending list until the routed block is measured.
+left it at 450 (both with the port driver); the packed floorplan took it to
+367. The best maximum is 367.5 ps with the transition (ex2), about 393 ps
+with the committed constraints, against 350 ps at SS; the target is met at
+FF. It stands in the pending list.
 
 Repair after the tree
 ---------------------
@@ -244,6 +255,52 @@ not bring it under 40 GB, and what holds it is not yet known. The first
 iteration's violation count equals the first full pass's (56,374), although
 global route used only 13% of the resources here, so neither the count nor
 the memory is set by congestion.
+
+Hold buffers in the pair channels
+---------------------------------
+
+The floorplan check on the global route database fails its density bound:
+
+.. code-block:: text
+
+   local density: worst 96.6% at x 70 to 90, y 130 to 150 um, 30 of 940 windows over 70%
+
+The worst windows lie in the 20 um pin channels between the symbol buffers
+of each pair, where the 13,886 hold buffers of the two hold sessions stand
+by the SRAM inputs that asked for them (at placement the worst window was
+57.7%). Each of the 2,048 write data pins needs about 55 ps of hold (50 ps in
+the typical-only view, derated 10%) against a write register clocked on the
+same level of the tree. These crowded channels are the likely cause of the
+router's 54,915 first-iteration violations, and a likely cause of its
+memory. The same check also found the hold buffers without supply
+connections, since the hold sessions did not run global_connect (the flow's
+final report connects them); they now do.
+
+A fourth variant (c5) tried to take the SRAM clocks one level up the tree:
+each SRAM's driver took its clock from the input of the tree buffer that
+fed it and was sized up to BUFx16f or ICGx8DC. The SRAMs then clocked 321
+to 349 ps at SS against 351 to 369, but the hold sessions did no better:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - c2 endpoints, buffers
+     - c5 endpoints, buffers
+   * - SS
+     - 955, 1,640
+     - 748, 1,341
+   * - FF
+     - 3,708 (worst -83.4 ps), 12,246
+     - 3,959 (worst -92.7 ps), 12,436
+
+The change was taken out again. Its first slow session also stopped in
+detailed placement (DPL-0036, three hold buffers beyond the default 500-site
+displacement), so the hooks now pass the flow's larger maximum
+displacement. c5 also carried a new scan order, nearest leaf first and
+nearest flop first within each arrival step, which left 31,092 hops at a
+mean of 3.5 um (5.1 before), 116 over 40 um (182) and the longest at
+260.9 um (236.8); its floorplan check traced all 24 chains (31,116 flops).
 
 Time and memory
 ---------------

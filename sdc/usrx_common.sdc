@@ -40,12 +40,7 @@ foreach sram {fakeram7_256x256 fakeram7_2048x39 fakeram_256x128} {
 }
 
 ## Port drivers and loads
-# The chip's clock tree drives the two clock pins, so they take a transition
-# in place of the small cell that drives every other input.
-set clock_ports [get_ports {clk_core pclk}]
-set signal_inputs [lmap port [all_inputs] {expr {[get_name $port] in {clk_core pclk} ? [continue] : $port}}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $signal_inputs
-set_input_transition 40 $clock_ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 # Signal ports only: after the clock tree the supply ports are ports too.
 set_load 4 [concat [all_inputs] [all_outputs]]
 

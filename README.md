@@ -38,8 +38,9 @@ floorplan at the clock tree step: divided clock insertion, skew in every
 domain and the root-to-divided mismatch, at SS and FF (not yet on a routed
 database). Open: a routed database of the packed floorplan and its
 sign-off run (setup, hold, slew, clock pin slew, port register skew),
-clk_core insertion at SS (375 ps against 350), detailed route memory, and
-the utilization.
+clk_core insertion at SS (367 ps mean, 400 ps at most, against 350), local density in the
+symbol buffer pin channels after hold repair (96.6% against 70%), detailed
+route memory, and the utilization.
 
 | Target | Specification | Packed floorplan (f64ad5b), estimated | First pass, routed (d9244b9) |
 |---|---|---|---|
@@ -51,8 +52,8 @@ the utilization.
 | SLVT share | at most 32% | 6.2% of cells at placement | 5.0% of cells |
 | Outline | 4:1, long edges north and south | die 691.20 x 174.42 um, core 689.04 x 172.26 um, fixed at RTL freeze | same |
 | Starting utilization | 52% | 39.6% at placement (miss: the upright estimate table sets the height) | 41.9% |
-| Local density | 70% in any 20 x 20 um window (specification) | worst 57.7% at placement | not measured |
-| Insertion delay | 350 ps core, 420 ps divided | clk_core 342 mean, 375 max at SS (best attempt 367.5), 254 max at FF; divided 355 and 353 max at SS | clk_core 566 mean, 701 max at SS |
+| Local density | 70% in any 20 x 20 um window (specification) | worst 57.7% at placement; 96.6% at global route, 30 windows over, all in the symbol buffer pin channels where the hold buffers of the SRAM inputs stand (miss) | not measured |
+| Insertion delay | 350 ps core, 420 ps divided | clk_core 367 mean, 400 max at SS (miss), 262 max at FF; divided 380 and 378 max at SS | clk_core 566 mean, 701 max at SS |
 | Skew | 80 ps in each domain | clk_core 72.5 at SS, 56.1 at FF; clk_half 38, clk_qtr 27, pclk 14 at SS | clk_core 210 ps at SS |
 | Root-to-divided mismatch | 80 ps at every crossing register, SS and FF | 36.4 and 26.4 ps at SS, 27.9 and 20.9 ps at FF | 73.5 at SS, 46.7 at FF |
 | Port register skew | 50 ps (sign-off) | not yet judged | 111 ps at SS |
