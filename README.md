@@ -13,9 +13,10 @@ about 120,000 cells and ten SRAMs.
 
 The picture shows the cells of the packed floorplan's placed database
 (variant c2 of commit f64ad5b), 691 x 174 um, drawn by
-`scripts/layout_dump.tcl` and `scripts/layout_picture.py`. The block is flat, a single hardened level, so flat timing across
-a hierarchy does not apply. The RTL is frozen (run record "RTL freeze"),
-with the core at 689.04 x 172.26 um.
+`scripts/layout_dump.tcl` and `scripts/layout_picture.py`. The block is
+flat, a single hardened level, so flat timing across a hierarchy does not
+apply. The RTL is frozen (run record "RTL freeze"), with the core at
+689.04 x 172.26 um.
 
 ## Targets and results
 
@@ -29,7 +30,13 @@ floorplan's figures at the clock tree step and global route, with estimated
 parasitics, next to the first full pass's routed figures and its whole
 sign-off run (run record "Routed block, GDS and the first whole sign-off
 run"; flow of commit d9244b9), which are the last sign-off figures. The
-open items stand in `signoff/pending`.
+packed floorplan's database was built with the flow of commit f64ad5b, and
+its clock figures come from the clock report under the constraints of
+commit bc202e6, which restore the port driver on the clock pins. Commit
+bc202e6 also changed the scan order, the clock nets' names and the hold
+sessions' supply connections; a clock tree built with it passed the scan
+flush of all 24 chains, and it has not yet been taken further. The open
+items stand in `signoff/pending`.
 
 Closed on the RTL and on the first pass's routed netlist: function,
 throughput, coverage and mutants, the netlist checks, crossings, routing,
@@ -38,9 +45,9 @@ floorplan at the clock tree step: divided clock insertion, skew in every
 domain and the root-to-divided mismatch, at SS and FF (not yet on a routed
 database). Open: a routed database of the packed floorplan and its
 sign-off run (setup, hold, slew, clock pin slew, port register skew),
-clk_core insertion at SS (367 ps mean, 400 ps at most, against 350), local density in the
-symbol buffer pin channels after hold repair (96.6% against 70%), detailed
-route memory, and the utilization.
+clk_core insertion at SS (367 ps mean, 400 ps at most, against 350),
+local density in the symbol buffer pin channels after hold repair (96.6%
+against 70%), detailed route memory, and the utilization.
 
 | Target | Specification | Packed floorplan (f64ad5b), estimated | First pass, routed (d9244b9) |
 |---|---|---|---|
