@@ -81,8 +81,9 @@ It runs two lanes side by side. One runs `signoff run signoff/usrx.toml
 and divider phase checks. The other runs the flow through global placement
 on 8 threads, `signoff run --early` on the placed database and the
 floorplan check (utilization, SLVT share, local density, clock reach,
-macros, pins, chains). Each lane takes about 15 to 20 minutes on this
-machine when it is otherwise idle. `make signoff` builds everything from
+macros, pins, chains). A run on a clean clone of commit bc202e6 took
+31 minutes, most of it in the flow lane's global placement, with the
+logic lane done in about 10. `make signoff` builds everything from
 synthesis to GDS (`make finish`: placement, the clock tree, hold repair in
 one session per corner, global route with its repair at SS, detailed
 route, fill and GDS), runs the timing ECO on the routed database (`make
