@@ -114,9 +114,10 @@ clock-report:
 	done; \
 	exit $$status
 
-# Timing ECO on the routed database, in a flow variant of its own: setup and
-# hold repair at the slow corner, hold repair at the fast one, routing of the
-# changed nets, then the flow's final report and GDS of that variant
+# Timing ECO on the routed database, in a flow variant of its own: repeaters
+# on long SRAM clock branches, setup and hold repair at the slow corner, hold
+# repair at the fast one, routing of the changed nets, then the flow's final
+# report and GDS of that variant
 ECO_RESULTS = $(BUILD_DIR)/results/asap7/usrx/eco
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 2
@@ -127,11 +128,11 @@ ECO_RUN = $(ORFS_ANY) FLOW_VARIANT=eco USRX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 eco:
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_0_slow.odb $(ECO_RESULTS)/6_0_fast.odb $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_0_branch.odb $(ECO_RESULTS)/6_0_slow.odb $(ECO_RESULTS)/6_0_fast.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
 	for name in 6_0_routed 6_1_fill 6_final; do cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/$$name.sdc || exit 1; done
-	for phase in slow fast route; do \
+	for phase in branch slow fast route; do \
 		corner=$$(case $$phase in fast) echo fast;; *) echo slow;; esac); \
 		$(ECO_RUN) CORNERS=$$corner USRX_ECO_PHASE=$$phase RUN_LOG_NAME_STEM=6_0_eco_$$phase run; \
 		test -f $(ECO_RESULTS)/$$(case $$phase in route) echo 6_1_fill;; *) echo 6_0_$$phase;; esac).odb || exit 1; \

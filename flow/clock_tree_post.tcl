@@ -101,10 +101,12 @@ if {$::env(USRX_CLOCK_TAPS) > 1} {
 # by 30 to 42 ps at FF and took five or six hold buffers in the pin channel.
 # The SRAM's leaf driver therefore takes its clock from an earlier point of
 # the same tree: the nearest ancestor net whose arrival at SS is at least
-# USRX_SRAM_ADVANCE ps, plus one buffer stage, ahead of the driver's own
-# input. A BUFx12f at that ancestor's driver carries the branch to the leaf
-# driver, so the ancestor's other sinks see one more input pin and nothing
-# else. Write setup keeps over 300 ps at SS and read setup gains the same.
+# USRX_SRAM_ADVANCE ps, plus the estimated delay of the branch from there,
+# ahead of the driver's own input. A BUFx12f at that ancestor's driver
+# carries the branch to the leaf driver, with repeaters along it (see the
+# branch procedure), so the ancestor's other sinks see one more input pin and
+# nothing else. Write setup keeps over 300 ps at SS and read setup gains the
+# same.
 proc clock_input {inst} {
     foreach name {A CLK} {
         set iterm [$inst findITerm $name]
@@ -118,8 +120,10 @@ proc output_arrival {iterm} {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     return [get_property $pin arrival_max_rise]
 }
+source [file join [file dirname [info script]] sram_branch.tcl]
 set advance $::env(USRX_SRAM_ADVANCE)
-set stage_estimate 25.0
+set branch_spacing $::env(USRX_SRAM_BRANCH_SPACING)
+set micron [$block getDbUnitsPerMicron]
 set advance_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set advanced {}
 foreach inst [$block getInsts] {
@@ -148,7 +152,10 @@ foreach inst [$block getInsts] {
         }
         set chosen $driver
         set gained [expr {$feed_arrival - [output_arrival $driver]}]
-        if {$gained >= $advance + $stage_estimate || [$net getName] eq "clk_core_root"} {
+        lassign [$driver getAvgXY] found x0 y0
+        lassign [$input getAvgXY] found x1 y1
+        set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $micron}]
+        if {$gained >= $advance + [sram_branch_delay $length $branch_spacing] || [$net getName] eq "clk_core_root"} {
             break
         }
         set above [clock_input [$driver getInst]]
@@ -172,6 +179,7 @@ foreach inst [$block getInsts] {
     $buffer setPlacementStatus PLACED
     lappend advanced [list $inst $before]
 }
+puts "SRAM clock branches repeated: [llength [sram_branch_repeat $branch_spacing [$advance_master getName]]]"
 global_connect
 estimate_parasitics -placement
 foreach entry $advanced {

@@ -80,6 +80,7 @@ export USRX_TRUNK_SPACING ?= 150
 export USRX_CLOCK_TAPS ?= 1
 export USRX_CLOCK_LAYER ?= M7
 export USRX_SRAM_ADVANCE ?= 90
+export USRX_SRAM_BRANCH_SPACING ?= 100
 export USRX_HOLD_DELAY_CELLS ?= 1
 # Only the trunk's last net and the pclk port net get a tree: its sinks are
 # the leaf drivers that the pre hook puts over every register cluster.

@@ -1,20 +1,38 @@
 # Timing ECO on the routed block, one corner a session
-# The flow's "run" target calls this three times: repair with only the slow
-# corner loaded, repair with only the fast one, then routing. With both
-# corners in one session the divided clocks take the slow latency up to their
-# gates, and hold repair would then pad paths that miss at neither corner.
+# The flow's "run" target calls this four times: the SRAM clock branches,
+# repair with only the slow corner loaded, repair with only the fast one, then
+# routing. With both corners in one session the divided clocks take the slow
+# latency up to their gates, and hold repair would then pad paths that miss
+# at neither corner.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set phase $::env(USRX_ECO_PHASE)
-set inputs [dict create slow 6_0_routed fast 6_0_slow route 6_0_fast]
+set inputs [dict create branch 6_0_routed slow 6_0_branch fast 6_0_slow route 6_0_fast]
 set input [dict get $inputs $phase]
 load_design $input.odb 6_0_routed.sdc
 
-# Routing of the changed nets, as in the flow's detailed route stage
-# The router takes about 30 GB here whatever its thread count, so it runs in
-# a session of its own that can be started again alone.
+# Routing of the changed nets
+# The repair phases leave the nets they changed without wires. Global route
+# runs on the whole block here, since its incremental mode stops on a net of
+# a loaded database that has guides but no wire (GRT-0703 after the branch
+# phase); detailed route then keeps every net that still has its wire and
+# routes the others. The router takes about 30 GB here whatever its thread
+# count, so it runs in a session of its own that can be started again alone.
 if {$phase eq "route"} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+    source $::env(FASTROUTE_TCL)
+    set access_args ""
+    append_env_var access_args dbProcessNode -db_process_node 1
+    append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    pin_access {*}$access_args
+    global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    set route_args $access_args
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
     check_antennas
     filler_placement $::env(FILL_CELLS)
     global_connect
@@ -22,18 +40,56 @@ if {$phase eq "route"} {
     exit
 }
 
-# Port budgets follow the built tree, as in the flow after the tree
-set ::clock_tree_built 1
-read_sdc $::env(USRX_SDC_FILE)
-set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_0_routed.spef
-
 set block [ord::get_db_block]
 proc report_slack {label} {
     puts "ECO $label: setup endpoints [sta::endpoint_violation_count max], worst [sta::worst_slack_cmd max];\
         hold endpoints [sta::endpoint_violation_count min], worst [sta::worst_slack_cmd min]"
 }
-report_slack "$phase before"
+
+# Legalisation and rewiring of the changes
+# Only new and resized cells move. Nets of new, moved or resized cells lose
+# their wires; the route phase routes them again.
+proc eco_commit {phase before} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+            continue
+        }
+        if {[lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [$inst getLocation] [[$inst getMaster] getName]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO $phase: [dict size $touched] nets to route again"
+}
 
 # Cell positions and masters before the repair
 set before [dict create]
@@ -41,56 +97,81 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair
 remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+
+# SRAM clock branches that the clock tree step left long
+# A phase of its own, without timing: the global router of a later session
+# then takes the new nets' routes from the database like any other's.
+if {$phase eq "branch"} {
+    source [file join [file dirname [info script]] sram_branch.tcl]
+    set split [sram_branch_repeat $::env(USRX_SRAM_BRANCH_SPACING) BUFx12f_ASAP7_75t_L]
+    puts "ECO branch: [llength $split] SRAM clock branches repeated"
+    foreach net $split {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    eco_commit $phase $before
+    write_db $::env(RESULTS_DIR)/6_0_branch.odb
+    exit
+}
+
+# Extraction of the routed nets only
+# A net without its routed wire (one that this ECO rewired or that an earlier
+# phase touched) is left out of the extraction and keeps its placement
+# estimate; so is a net that the repair changes later.
+proc routed_spef {spef out} {
+    set unrouted [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+            dict set unrouted [$net getName] 1
+        }
+    }
+    set in [open $spef r]
+    set to [open $out w]
+    set names [dict create]
+    set skip 0
+    set dropped 0
+    while {[gets $in line] >= 0} {
+        if {$skip} {
+            if {[string match "\*END*" $line]} {
+                set skip 0
+            }
+            continue
+        }
+        if {[regexp {^\*([0-9]+) (\S+)$} $line -> index name]} {
+            dict set names "*$index" [string map {\\ ""} $name]
+        } elseif {[regexp {^\*D_NET (\S+) } $line -> token]} {
+            set name [expr {[dict exists $names $token] ? [dict get $names $token] : [string map {\\ ""} $token]}]
+            if {[dict exists $unrouted $name]} {
+                set skip 1
+                incr dropped
+                continue
+            }
+        }
+        puts $to $line
+    }
+    close $in
+    close $to
+    puts "ECO $::phase: [dict size $unrouted] nets without wires, $dropped left out of the extraction"
+}
+
+# Port budgets follow the built tree, as in the flow after the tree
+set ::clock_tree_built 1
+read_sdc $::env(USRX_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+routed_spef $::env(RESULTS_DIR)/6_0_routed.spef $::env(RESULTS_DIR)/6_0_${phase}_routed.spef
+read_spef $::env(RESULTS_DIR)/6_0_${phase}_routed.spef
+report_slack "$phase before"
+
+# Repair
 if {$phase eq "slow"} {
     repair_design
     repair_timing -setup -setup_margin $::env(USRX_ECO_SETUP_MARGIN) -verbose
 }
 repair_timing -hold -hold_margin $::env(USRX_ECO_HOLD_MARGIN) -verbose
-# Only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
-        continue
-    }
-    if {[lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets of new, moved or resized cells lose their wires
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "ECO $phase: [dict size $touched] nets to route again"
-global_route -end_incremental
-report_slack "$phase after, global route parasitics"
+eco_commit $phase $before
+report_slack "$phase after, placement estimates of the changed nets"
 
 write_db $::env(RESULTS_DIR)/6_0_$phase.odb
