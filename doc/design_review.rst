@@ -311,10 +311,15 @@ and clock report. Each row gives the failing case from those reports.
        bound that a test could check.
      - minor
      - The specification states the worst APB table access (14 pclk cycles)
-       and the admission rule of the operation queue; the bench times every
-       table access (run ``apb_latency``). The mutant meets the same worst
-       case, and the admission rule can only be checked inside the design,
-       which the bench may not reach, so it still survives and is listed.
+       and, seen at the ports, where an APB table access falls among the
+       records in clk_core cycles. The bench times every table access and
+       places 32 accesses to a user entry against records at the edges of
+       that order, at all four divider phases (run ``apb_latency``). The
+       mutant fails 24 of the 32 and is caught: 30 of 30 and 20 of 20 on the
+       working tree of commit 5218382 (record "Mutant check", Later runs).
+       The specification does not bound how long the pclk side still reads
+       the core as in reset after the core reset ends, so the other runs
+       keep the pclk phase at which ``core_reset`` passes; that is listed.
      - bench run ``apb_latency``; mutants check
 
 Review of the floorplan and clock redesign

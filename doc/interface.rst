@@ -367,7 +367,9 @@ CONTROL takes effect in the estimator within two clk_half cycles, whatever is
 still queued, so firmware changes it only while every channel is disarmed and
 the LLR bus is idle. A write to EST_LOW, EST_HIGH or USER returns, on a read of
 the same address, the merged entry; APB table accesses take effect in queue
-order with the records (section Where requests meet). Entry ``e`` of the
+order with the records (section Where requests meet). The clk_core cycles at
+the ports that set this order are given in the specification (section
+Operation queue and table port schedule). Entry ``e`` of the
 estimate table is ``channel * 256 + minislot``. The fields
 of both tables are given in the specification (sections Estimate table entry
 and Per-user table entry). Unused register bits read 0 and ignore writes.

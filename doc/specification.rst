@@ -512,6 +512,37 @@ return as ``apb_pready``. An APB access to either table therefore completes
 within 14 pclk cycles (140 ns) of its setup phase at any record traffic, as
 long as the divided clocks run.
 
+Seen at the ports, the admission rule places an APB table access among the
+records as follows. A minislot's record is taken at the clk_core edge at which
+the FFT port takes its last subcarrier (position 7), and it reaches the arbiter
+five cycles later. For the access, S is the pclk edge that ends its setup phase
+and Q the first clk_core edge after S. When ``apb_psel`` was low at the pclk
+edge before S, the operation is offered in cycle Q+5, or in Q+6 when the
+request synchronizer resolves one cycle late. A back-to-back access waits one
+pclk cycle for the previous acknowledge to clear, and S is then the pclk edge
+after the one that ends its setup phase. With g the first clk_core edge after
+Q at which no record is taken, and 9 or more entries free, the order is:
+
+.. list-table:: An APB table access among the records
+   :header-rows: 1
+
+   * - Record taken at
+     - Placed
+   * - Q or earlier
+     - before the access
+   * - Q+1 to g-1, with a record taken at Q too
+     - before the access
+   * - Q+1 to g-1, with none taken at Q
+     - either way
+   * - after g
+     - after the access
+
+A record placed after a write blends from the written value, and a read
+placed before a record returns the entry without that record's update. For
+example, with records of one user taken at Q and Q+2 and none at Q+1, g is
+Q+1. A write of that user's entry then replaces what the first record left,
+and the second record blends from the written value.
+
 The pilot estimator takes one operation per two clk_half cycles, a frame of
 slots 0 and 1, from the head of the queue. Each table has one port.
 

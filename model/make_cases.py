@@ -75,6 +75,7 @@ class Case:
         self.losses = 0
         self.check_phases = False
         self.fft = []
+        self.placed = []
 
     # stimulus layout
 
@@ -92,7 +93,7 @@ class Case:
         return count
 
     def after_traffic(self):
-        return max(slot_cycle(end) for _, _, end in self.streams.values()) + 1000
+        return max([slot_cycle(end) for _, _, end in self.streams.values()] + [t for t, *_ in self.placed]) + 1000
 
     # APB script
 
@@ -107,6 +108,17 @@ class Case:
     def read(self, address, when=0, mask=ALL, partial=False):
         op = self.op(READ, address, 0, when, mask)
         op["partial"] = partial
+        return op
+
+    def exact(self, kind, address, q, records, data=0):
+        # The setup phase is sampled at the pclk edge just before cycle q, which
+        # the testbench sees in cycle q - 2. The access takes effect after the
+        # records taken before order_point and before those taken after it.
+        point = order_point({t - q for t in records})
+        if point is None:
+            raise usrx.ModelError(f"{self.name}: access at {q} has records whose order is free")
+        op = self.op(kind, address, data, q - 2)
+        op["exact"] = q + point
         return op
 
     def user(self, u, order_a, scale_a, order_b=None, scale_b=None, slope=(0, 0), frequency=0,
@@ -280,7 +292,9 @@ class Case:
             if when == 0:
                 op["window"] = (-1, -1)
                 continue
-            if op["kind"] == WAIT_CORE:
+            if "exact" in op:
+                low = high = op["exact"]
+            elif op["kind"] == WAIT_CORE:
                 release = self.core_reset[0] + self.core_reset[1]
                 low, high = max(low, release), max(high, release) + PCLK
             elif op["kind"] == WAIT_APB:
@@ -335,6 +349,8 @@ class Case:
         for c, (shift, start, end) in self.streams.items():
             for j in range(start, end):
                 events.append((slot_cycle(j) + c, 2, "subcarrier", (c, (j - shift) % 2048, (j - shift) // 2048)))
+        for t, c, k, symbol in self.placed:
+            events.append((t, 2, "subcarrier", (c, k, symbol)))
         events.sort(key=lambda e: (e[0], e[1]))
 
         plans = {}
@@ -402,7 +418,7 @@ class Case:
         fft = [t << 48 | 1 << 46 | c << 43 | k << 32 | (q & 0xFFFF) << 16 | (i & 0xFFFF)
                for t, c, k, i, q in self.fft]
         apb = [op["when"] << 96 | op["kind"] << 92 | op["address"] << 76 | (op["data"] & ALL) << 44 | op["mask"] << 12
-               for op in self.ops]
+               | ("exact" in op) << 11 for op in self.ops]
         beats = []
         for c in range(usrx.CHANNELS):
             for b in self.model.beats[c]:
@@ -446,6 +462,105 @@ def end_reads(case, when, users, entries, partial=False):
         case.read_user(u, when, partial)
     for c, m in entries:
         case.read_entry(c, m, when)
+
+
+def order_point(offsets):
+    """Offset from Q of the first edge after which records follow a table access.
+
+    Records taken at Q and in an unbroken run after it come before the access, and
+    records after the first edge without one come after it. None where a record's
+    order is free (none taken at Q, one at Q+1).
+    """
+    point = 1
+    while point in offsets:
+        point += 1
+    if 0 not in offsets and point > 1:
+        return None
+    return point
+
+
+# Table accesses against records at the edges of the order rule: offset from Q and
+# role of each record, a and b for the user that the access names, f for any minislot
+ORDER_PATTERNS = [
+    (WRITE, ((0, "a"), (2, "b"))),
+    (WRITE, ((0, "f"), (1, "f"), (2, "a"), (4, "b"))),
+    (WRITE, ((0, "a"), (1, "f"), (2, "f"), (3, "f"), (5, "b"))),
+    (WRITE, ((0, "f"), (1, "f"), (2, "f"), (3, "f"), (4, "f"), (5, "a"), (7, "b"))),
+    (WRITE, ((-1, "a"), (2, "b"))),
+    (WRITE, ((0, "a"), (3, "b"))),
+    (READ, ((0, "a"), (2, "b"))),
+    (READ, ((0, "f"), (1, "a"), (3, "b"))),
+]
+
+
+def order_trials(case, codes, users, symbol, start, rng, spacing=1500):
+    busy = set()
+    last = {c: case.cycle(c, symbol - 1, 255, 7) for c in codes}
+    next_k = {c: 0 for c in codes}
+
+    def skip(c, u):
+        m = next_k[c] >> 3
+        for count in range(6):
+            if m + count < 256 and codes[c][m + count] == u:
+                return count
+        return None
+
+    for n in range(4 * len(ORDER_PATTERNS)):
+        sweep = n // len(ORDER_PATTERNS)
+        kind, pattern = ORDER_PATTERNS[n % len(ORDER_PATTERNS)]
+        q = start + spacing * n + 10 * sweep
+        subjects = [offset for offset, role in pattern if role != "f"]
+        fillers = [offset for offset, role in pattern if role == "f"]
+
+        # user whose minislots come up soonest on enough channels
+        best = None
+        for u in users:
+            ready = sorted((skip(c, u), rng.random(), c) for c in codes if skip(c, u) is not None)
+            if len(ready) >= len(subjects):
+                cost = sum(count for count, _, _ in ready[:len(subjects)])
+                if best is None or cost < best[0]:
+                    best = (cost, u, ready[:len(subjects)])
+        if best is None:
+            raise usrx.ModelError(f"{case.name}: no user for the order trial at {q}")
+        _, u, chosen = best
+        taken = [c for _, _, c in chosen]
+        spare = [c for c in codes if c not in taken]
+        rng.shuffle(spare)
+        parts = [(c, offset, count) for (count, _, c), offset in zip(chosen, subjects)]
+        parts += [(c, offset, 0) for c, offset in zip(spare, fillers)]
+
+        # last subcarriers at their offsets, the rest of each word and any skipped
+        # minislots before them, at least eight cycles apart per channel
+        for c, offset, count in parts:
+            busy.add(q + offset)
+        records = []
+        for c, offset, count in parts:
+            k = next_k[c] + 8 * count + 7
+            t = q + offset
+            case.placed.append((t, c, k, symbol))
+            records.append(t)
+            for earlier in range(k - 1, next_k[c] - 1, -1):
+                t -= 8
+                while t in busy:
+                    t -= 1
+                busy.add(t)
+                case.placed.append((t, c, earlier, symbol))
+                if earlier & 7 == 7:
+                    records.append(t)
+            assert t >= last[c] + 8, (q, c)
+            last[c] = q + offset
+            next_k[c] = k + 1
+            assert next_k[c] < 2048
+
+        address = 0x8000 + 16 * u + 4
+        near = [t for t in records if q - 16 <= t <= q + 16]
+        if kind == WRITE:
+            frequency = case.profiles[u]["frequency"] >> 6 & 0x3FF
+            data = frequency | rng.randint(20000, 60000) << 10 | rng.getrandbits(6) << 26
+            case.exact(WRITE, address, q, near, data)
+            case.read(address, q + 150)
+        else:
+            case.exact(READ, address, q, near)
 
 
 def orders_and_scales(rng, count):
@@ -888,10 +1003,12 @@ def apb_latency():
         case.user(u, order, scale, slope=(rng.randint(-30, 30), rng.randint(-30, 30)), frequency=rng.randint(-60, 60))
     unused = {}
     used = {}
+    codes_of = {}
     for c in channels:
         case.stream(c, 0, symbols)
         codes = random_runs(rng, users + [255], 2, 24)
         case.map(c, codes)
+        codes_of[c] = codes
         unused[c] = [m for m in range(256) if codes[m] == 255]
         used[c] = [m for m in range(256) if codes[m] != 255]
     arm(case, channels)
@@ -927,6 +1044,16 @@ def apb_latency():
                 case.read(0x4004 + 8 * e, when, partial=True)
                 when += 3 * OP_MAX + 20
         group += 1
+
+    # Order trials in symbol 3, in four sweeps of the patterns. The divider is
+    # moved by one cycle after the second sweep, so that Q meets every divider
+    # phase: 0 and 2 in sweeps 0 and 1, 3 and 1 in sweeps 2 and 3.
+    start = (case.after_traffic() + 1000) // 20 * 20 + 20
+    spacing = 1500
+    rise = start + 16 * spacing - spacing // 2
+    rise += (1 - rise) % 4
+    case.div_sync = [(rise, 1), (rise + 20, 0)]
+    order_trials(case, codes_of, users, symbols, start, random.Random(1213), spacing)
 
     end_reads(case, case.after_traffic(), users[:2], [(0, used[0][0]), (7, used[7][-1])])
     return case

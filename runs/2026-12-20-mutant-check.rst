@@ -72,3 +72,59 @@ and 19 of 20); the one survivor is still mutant 103, this one. A test
 through the ports would need an APB write of an estimate entry between two
 first-symbol records, with the order at the ports specified, which the
 interface document does not yet do.
+
+The specification now gives that order at the ports (Operation queue and
+table port schedule). With S the pclk edge that ends the setup phase of a
+table access and Q the first clk_core edge after it, records whose last
+subcarrier is taken at Q, or in an unbroken run of edges from Q, come
+before the access, and records taken after the first edge without one come
+after it. The design offers the access in cycle Q+5 and queues a record
+five cycles after its edge. The mutant admits nothing in the cycle after a
+push, so with records taken at Q and Q+2 it puts the access after both.
+The bench already has the twelve runs that the design check allows, so
+``apb_latency`` carries the test. After its full-rate symbols it places 32
+exact accesses to a user entry against records at the edges of the rule,
+eight patterns each at all four divider phases, and reads the entry back.
+Such a case starts fft cycle 0 at the first core edge after a pclk edge.
+The other runs keep their start, because in ``core_reset`` the strict read
+after the first access past the core reset passes only at its present pclk
+phase (the specification does not bound how long the pclk side still sees
+the core in reset). A scratch bench outside the repository, which looks
+inside the design, swept random patterns of up to eight records around 400
+to 800 accesses per run, at pclk offsets of 0.02 to 3.98 ns after a core
+edge. The RTL met the rule every time, a copy whose request synchronizer
+takes one more cycle (as a late resolution would) never broke it, and the
+mutant broke it for 5 to 9% of the records checked.
+
+On a hand-made copy of the RTL with the mutant, ``apb_latency`` fails at its
+first trial, whose read-back shows the written word without the blend of
+the record taken at Q+2::
+
+   BENCH FAIL APB line 782, read of 0x8844: 0x66645000, expected 0x5a1a6400
+   under mask 0xffffffff (fft cycle 62234)
+   APB table accesses timed: 245, longest 11 pclk cycles, limit 14
+
+Run to the end it fails 24 of the 32 trials. The eight it passes are the two
+patterns in which the records after Q leave a gap of two edges or start at
+Q+2, where the rule gives the mutant the same order. A copy whose
+synchronizer takes the request one cycle early fails 29. The sign-off runs
+were made on commit 5218382 with uncommitted bench changes::
+
+   nice -n 10 signoff run signoff/usrx.toml --only design,bench -j 2 --out /tmp/c7/signoff_bench
+   nice -n 10 signoff run signoff/usrx.toml --only mutants -j 3 --out /tmp/c7/signoff_mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - Commit 5218382 with uncommitted bench changes
+   * - design
+     - pass, 14 of 14, 24 s (commit 5218382)
+     - pass, 14 of 14, 21 s
+   * - bench
+     - pass, 16 of 16, 58 s, 16.9 s of RTL simulation (commit 5218382)
+     - pass, 16 of 16, 55 s, 15.3 s of RTL simulation
+   * - mutants
+     - 30 of 30 and 19 of 20 in 512 s, mutant 103 survives (commit dcc6aeb)
+     - 30 of 30 and 20 of 20 in 533 s, mutant 103 caught by ``apb_latency``

@@ -63,7 +63,7 @@ detailed route memory (45.7 GB against 40) and the utilization.
 | Static IR drop | 2.5% per rail | passes (sign-off ir, static, workload activity); the flow's own analysis with default activity at SS reads 22.0% on VDD and 20.6% on VSS, at the estimator column | 0.89% at TT, 76.7 mW on the workload (sign-off ir) |
 | Routing | signals M1 to M7, power M8 and M9; detailed route under 40 GB | no violation after eight iterations, 2 h 16 min on 14 threads; peak 45.7 GB (miss); sign-off drc and lvs pass, its routing check had not reported | detailed route clean in ten iterations, 41.6 GB; sign-off drc and lvs pass |
 | Coverage | 90% of lines and branches | (RTL unchanged) | 98.7% and 98.4% |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20; one survivor (queue admission delay) | same |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 with the bench of this commit, no survivor (run record "Mutant check"); 19 of 20 before | 30 of 30 and 19 of 20 |
 
 ## Running it
 
