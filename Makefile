@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= $(CURDIR)/build/flow
-NUM_CORES := 6
+NUM_CORES := 14
 VARIANT ?= base
 RESULTS = $(BUILD_DIR)/results/asap7/usrx/$(VARIANT)
 PLACED_DB ?= $(RESULTS)/3_place.odb
@@ -8,6 +8,10 @@ PLACED_DB ?= $(RESULTS)/3_place.odb
 # The platform overwrites DONT_USE_CELLS in its own config, so the list goes
 # on the command line. DFFHQx4 has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Detailed route runs on jemalloc. With glibc's allocator the router held
+# freed memory and peaked at 45.7 GB on this block.
+ROUTE_ALLOCATOR ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 # The flow's own makefile runs one step at a time, also under make ci's lanes.
 ORFS_ANY = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
@@ -121,12 +125,13 @@ clock-report:
 ECO_RESULTS = $(BUILD_DIR)/results/asap7/usrx/eco
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 2
-ECO_RUN = $(ORFS_ANY) FLOW_VARIANT=eco USRX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+ECO_RUN = LD_PRELOAD=$(ROUTE_ALLOCATOR) $(ORFS_ANY) FLOW_VARIANT=eco USRX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	USRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl
 
 .PHONY: eco
 
 eco:
+	test -f $(ROUTE_ALLOCATOR)
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_0_branch.odb $(ECO_RESULTS)/6_0_slow.odb $(ECO_RESULTS)/6_0_fast.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
@@ -214,13 +219,25 @@ cts-hold:
 global-route: cts
 	$(ORFS) CORNERS=slow do-5_1_grt
 
+# The supply drop analysis is left to the ECO's final report.
 finish: global-route
-	$(ORFS) finish
+	test -f $(ROUTE_ALLOCATOR)
+	LD_PRELOAD=$(ROUTE_ALLOCATOR) $(ORFS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= finish
+
+# The sign-off run and the project's own checks run side by side.
+SIGNOFF_CORES ?= 10
+
+.PHONY: signoff-run own-checks
 
 signoff: finish
 	$(MAKE) eco
+	$(MAKE) -k -j 2 --output-sync=target signoff-run own-checks
+
+signoff-run:
+	signoff run signoff/usrx.toml -D variant=eco -j $(SIGNOFF_CORES)
+
+own-checks:
 	status=0; \
-	signoff run signoff/usrx.toml -D variant=eco || status=1; \
 	$(MAKE) four-state-reset || status=1; \
 	$(MAKE) divider-phase || status=1; \
 	$(MAKE) scan-flush PLACED_DB=$(FINAL_DB) || status=1; \

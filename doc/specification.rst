@@ -768,11 +768,17 @@ SRAM clocks
     everywhere and took five or six hold buffers each in the 20 um pin
     channels. Once the tree is built, each SRAM's leaf driver therefore
     takes its clock from an earlier point of the same tree: the nearest
-    ancestor net whose arrival at SS is at least 90 ps, plus one buffer
-    stage, ahead of the driver's own input, through a BUFx12f beside that
-    net's driver. On the packed floorplan the SRAM clocks moved 52 to 120 ps
-    earlier at SS, which left 553 hold endpoints at SS and 2,064 at FF
-    against 955 and 3,708 (placement parasitics). Write setup into
+    ancestor net whose arrival at SS is at least 90 ps ahead of the driver's
+    own input, plus the estimated delay of the branch from there, through a
+    BUFx12f beside that net's driver. The branch runs north first, then
+    east or west, with a repeater of the same kind at least every 100 um.
+    Driven by one buffer, the routed branches of 214 um and more lost 76 to
+    108 ps to their wires at SS and left the estimate table's divider gate
+    at 326 ps of clock slew. A repeated stage of 90 to 100 um costs about
+    27 ps at SS, and the estimate is 27 ps a stage plus 0.09 ps a micron.
+    On the packed floorplan the SRAM clocks come 80 to 118 ps earlier than
+    their leaf drivers' own inputs at SS, at 273 to 320 ps against a mean
+    register arrival of 375 ps (placement parasitics). Write setup into
     the SRAMs kept at least 344 ps at SS before the advance, and the read
     paths out of them gain what it takes. The SRAM clock pins count in no
     register skew or insertion figure; the clock report lists their

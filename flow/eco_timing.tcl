@@ -165,7 +165,13 @@ routed_spef $::env(RESULTS_DIR)/6_0_routed.spef $::env(RESULTS_DIR)/6_0_${phase}
 read_spef $::env(RESULTS_DIR)/6_0_${phase}_routed.spef
 report_slack "$phase before"
 
-# Repair
+# Repair with the flow's cell choice
+# The database keeps no dont-use list, so the session sets it again, with the
+# hold sessions' delay cells free.
+set_dont_use $::env(DONT_USE_CELLS)
+if {$::env(USRX_HOLD_DELAY_CELLS)} {
+    unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}]
+}
 if {$phase eq "slow"} {
     repair_design
     repair_timing -setup -setup_margin $::env(USRX_ECO_SETUP_MARGIN) -verbose
