@@ -9,8 +9,8 @@ PLACED_DB ?= $(RESULTS)/3_place.odb
 # on the command line. DFFHQx4 has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Detailed route runs on jemalloc. With glibc's allocator the router held
-# freed memory and peaked at 45.7 GB on this block.
+# Detailed route runs on jemalloc, which hands memory back between the
+# router's batches: its peak on this block fell from 45.7 to 43.6 GB.
 ROUTE_ALLOCATOR ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 # The flow's own makefile runs one step at a time, also under make ci's lanes.
@@ -125,7 +125,7 @@ clock-report:
 ECO_RESULTS = $(BUILD_DIR)/results/asap7/usrx/eco
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 2
-ECO_RUN = LD_PRELOAD=$(ROUTE_ALLOCATOR) $(ORFS_ANY) FLOW_VARIANT=eco USRX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+ECO_RUN = $(ORFS_ANY) FLOW_VARIANT=eco USRX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	USRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl
 
 .PHONY: eco
@@ -139,7 +139,8 @@ eco:
 	for name in 6_0_routed 6_1_fill 6_final; do cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/$$name.sdc || exit 1; done
 	for phase in branch slow fast route; do \
 		corner=$$(case $$phase in fast) echo fast;; *) echo slow;; esac); \
-		$(ECO_RUN) CORNERS=$$corner USRX_ECO_PHASE=$$phase RUN_LOG_NAME_STEM=6_0_eco_$$phase run; \
+		allocator=$$(test $$phase = route && echo $(ROUTE_ALLOCATOR)); \
+		LD_PRELOAD=$$allocator $(ECO_RUN) CORNERS=$$corner USRX_ECO_PHASE=$$phase RUN_LOG_NAME_STEM=6_0_eco_$$phase run; \
 		test -f $(ECO_RESULTS)/$$(case $$phase in route) echo 6_1_fill;; *) echo 6_0_$$phase;; esac).odb || exit 1; \
 	done
 	$(ORFS_ANY) FLOW_VARIANT=eco do-6_report do-gds

@@ -8,7 +8,8 @@
 # therefore gets a repeater of the advance buffer's kind at least every
 # USRX_SRAM_BRANCH_SPACING um of its Manhattan path, north first. Sourced by
 # the clock tree step and by the timing ECO on the routed block; a branch that
-# is already short enough is left alone, so running it twice changes nothing.
+# is short enough or already repeated is left alone, so running it twice
+# changes nothing.
 
 # Estimated delay at SS of a repeated branch of the given length in um:
 # a BUFx12f stage with 90 to 100 um of wire takes 26 to 28 ps, and such a wire
@@ -36,7 +37,12 @@ proc sram_branch_repeat {spacing master_name} {
         if {$driver eq "NULL" || [llength $sinks] != 1} {
             error "SRAM clock branch $name: expected one driver and one sink, found [llength $sinks] sinks"
         }
+        # A branch repeated before keeps its repeaters, which legalisation
+        # may have moved a little past the spacing.
         set sink [lindex $sinks 0]
+        if {[string match "sram_clock_repeat_*" [[$sink getInst] getName]]} {
+            continue
+        }
         lassign [$driver getAvgXY] found x0 y0
         lassign [$sink getAvgXY] found x1 y1
         set dy [expr {abs($y1 - $y0)}]
