@@ -303,7 +303,10 @@ and clock report. Each row gives the failing case from those reports.
      - serious
      - The packed floorplan at even density is judged at global route before
        any detailed route, and the run table records time and memory per
-       stage.
+       stage. On 14 threads the clean build reaches GDS in 3 h 25 min, with
+       detailed route at 2 h 18 min. Routed on jemalloc, whose memory falls
+       back between the router's batches, the peak is 43.6 GB against
+       45.7 GB, still over the bound; both items are listed.
      - run table
    * - P7
      - A mutant that delays admission of lookups and APB operations by one
@@ -437,9 +440,13 @@ reviewer.
        table's divider gate has 326 ps of slew at SS and 320 ps at TT and
        FF (sign-off's limit is Liberty's 320 ps).
      - serious
-     - Open: the branch is to be built like the trunk (a buffer about every
-       100 um) or taken from an ancestor within reach of the SRAM, and the
-       advance judged on the routed block; the ECO's hold repair covers the
-       symbol buffer 7 pins meanwhile.
+     - The branch runs north first, then east or west, with a BUFx12f
+       repeater at least every 100 um of its path, and its ancestor must
+       lead by 90 ps plus the branch's estimated delay (27 ps a stage and
+       0.09 ps a micron at SS). The clock tree step builds it, and the
+       timing ECO's first phase repeats any branch still too long. At the
+       tree step of the clean build of commit 5218382, nine branches got
+       one or two repeaters and the SRAMs clock at 273 to 320 ps at SS,
+       80 to 118 ps ahead of their leaf drivers' inputs.
      - clock report (SRAM arrivals on the routed block); sign-off slack and
        electrical checks

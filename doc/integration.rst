@@ -162,21 +162,21 @@ Clocks
      - Insertion at FF, min / mean / max
    * - ``clk_core``
      - 1.0 GHz from the chip PLL, also the source of clk_half and clk_qtr
-     - 349.2 / 391.7 / 422.2 ps
-     - 223.8 / 257.0 / 285.6 ps
+     - 348.8 / 389.0 / 422.7 ps
+     - 223.3 / 254.3 / 285.3 ps
    * - ``pclk``
      - 100 MHz APB clock, asynchronous to clk_core
-     - 165.6 / 175.7 / 181.1 ps
-     - 87.6 / 94.5 / 99.2 ps
+     - 164.8 / 174.8 / 180.7 ps
+     - 87.2 / 94.0 / 99.1 ps
 
 The insertion figures come from the clock report on the routed block of
-variant s2 (flow of commit ccf0b68) with its extracted parasitics, the best
-routed database so far; the final database may differ by the ECO's few
-cells. The SRAMs clock 0 to 110 ps ahead of the registers by design and are
-not counted.
+the clean build of commit 5218382 (variant base) with its extracted
+parasitics, before the timing ECO; the ECO adds hold and slew cells on data
+nets only. The SRAMs clock 35 to 95 ps ahead of the registers' mean at SS by
+design and are not counted.
 
 The specification's targets are 350 ps on clk_core and 420 ps on the divided
-clocks. The routed block misses the clk_core target at SS by 42 ps on the
+clocks. The routed block misses the clk_core target at SS by 39 ps on the
 mean and meets every other one, so the top should balance against the
 figures above rather than the targets. The clock report gives the minimum, mean and maximum over every
 register of a clock. The mean is the figure the top balances against, since

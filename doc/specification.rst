@@ -789,7 +789,17 @@ Hold repair
     margin. These sessions may use the kit's HB delay cells, which the
     platform's pattern for weak cells bars everywhere else. With the SRAM
     clocks advanced, the two sessions inserted 3,560 cells with the delay
-    cells and 5,923 without them (13,886 before the advance).
+    cells and 5,923 without them (13,886 before the advance), and 3,222
+    once the SRAM branches were repeated.
+
+Timing ECO
+    The routed block is repaired in place, one corner a session: first any
+    SRAM branch still longer than the spacing gets its repeaters, then
+    slew, setup (5 ps margin) and hold (2 ps) at SS, then hold at FF, each
+    on the routed block's extracted parasitics. Only new and resized cells
+    move, and only the nets they touch lose their wires. A last session
+    routes those nets again. On the clean build the repair took 3 slew
+    buffers, 2 cell swaps and 5 hold cells at SS and 349 hold cells at FF.
 
 The insertion budget follows from a measured trunk segment and the tree's
 levels. A chain of LVT clock buffers on M7 at double width, estimated at SS,

@@ -296,3 +296,36 @@ from the run on, with the thread count.
      - 
      - about 10 min each, 3.1 GB (4 threads)
      - Packed floorplan and leaf-driver clock tree
+   * - clean build (base), synthesis to global route
+     - 5218382
+     - global route with repair at SS
+     - -0.055 (flow's repair, 64 endpoints)
+     - 
+     - no miss at SS
+     - 0
+     - 
+     - 46,925
+     - synthesis 4.2 min (1.2 GB), floorplan 2.6 min (1.4 GB), placement 16.7 min (2.9 GB), clock tree 10.7 min (3.3 GB), hold 6.1 min, global route 18.4 min (4.3 GB); 14 threads
+     - Clean build with repeated SRAM clock branches
+   * - clean build (base), detailed route to GDS
+     - 5218382 (route on jemalloc, as fee9986)
+     - GDS
+     - -0.0072 (ECO session at SS, SPEF, 5 endpoints)
+     - 
+     - -0.0034 (SS), -0.0096 (FF)
+     - 0
+     - 0 (router)
+     - 48,831
+     - detailed route 2 h 18 min with pin access, 43.6 GB (14 threads); fill, final report without drop analysis and GDS 8 min (4.2 GB)
+     - Clean build with repeated SRAM clock branches
+   * - timing ECO on the clean build (eco)
+     - 838565f
+     - repair phases done; route of the changed nets not finished at the landing
+     - +0.0089 (after the SS phase, changed nets estimated)
+     - 
+     - +0.0044 (SS), +0.0021 (FF), changed nets estimated
+     - 0
+     - 446 after the route's first iteration
+     - 
+     - branch 0.7 min, SS 6.3 min, FF 4.8 min (14 threads); route over 70 min, 43.6 GB
+     - Clean build with repeated SRAM clock branches
