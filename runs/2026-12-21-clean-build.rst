@@ -206,12 +206,23 @@ with jemalloc preloaded. With glibc's allocator the same phase ran through,
 so the ECO preloads jemalloc for its route phase only.
 
 The route phase ran global route on the nets without wires (0.03% of the
-resources, no overflow) and detailed route on jemalloc. Its first iteration
-took 25.6 min and reached the same 43.6 GB as the full route, since the
-router still visits every part of the block, and left 446 violations; the
-second took about 20 min. The phase was still running when this record
-landed, so the ECO's database, its final report and its GDS are not judged
-here.
+resources, no overflow) and detailed route on jemalloc, 76 min in all. The
+router's first iteration took 25.6 min and reached the same 43.6 GB as the
+full route, since it still visits every part of the block, and left 446
+violations; the fourth left none, 53 min after the router started, and
+check_antennas found no fault. The ECO's final report and GDS were still
+running when this record landed.
+
+On the ECO's routed database (6_1_fill.odb of variant eco) the floorplan
+check and the scan flush pass:
+
+.. code-block:: text
+
+   utilization 41.2% (cells 21732 um2, macros 27135 um2), target 52%
+   SLVT 6.0% of 129438 cells, limit 32%
+   local density: worst 68.6% at x 10 to 30, y 90 to 110 um, 0 of 940 windows over 70%
+   FLOORPLAN CHECK PASS
+   Scan trace: 24 chains, 31116 cells, 0 problems
 
 Checks of the routed block before the ECO
 -----------------------------------------
@@ -232,8 +243,8 @@ passed 24 of 24 on the synthesized netlist and this routed one
 Not done
 --------
 
-The whole sign-off run, the clock report, the floorplan check and the scan
-flush on the ECO's database, and the hand-off views. The time of one
+The whole sign-off run and the clock report on the ECO's database, and the
+hand-off views. The time of one
 ``make signoff`` is estimated from the stages, not measured: 3 h 25 min to
 GDS, about 1 h 20 min for the ECO with its final report, and 1 h 40 min or
 more for the sign-off run (s2), about 6 h 25 min against 6 h.

@@ -320,12 +320,12 @@ from the run on, with the thread count.
      - Clean build with repeated SRAM clock branches
    * - timing ECO on the clean build (eco)
      - 838565f
-     - repair phases done; route of the changed nets not finished at the landing
+     - route of the changed nets; final report not finished at the landing
      - +0.0089 (after the SS phase, changed nets estimated)
      - 
      - +0.0044 (SS), +0.0021 (FF), changed nets estimated
      - 0
-     - 446 after the route's first iteration
+     - 0 (router, four iterations)
      - 
-     - branch 0.7 min, SS 6.3 min, FF 4.8 min (14 threads); route over 70 min, 43.6 GB
+     - branch 0.7 min, SS 6.3 min, FF 4.8 min (14 threads); route 76 min, 43.6 GB
      - Clean build with repeated SRAM clock branches

@@ -25,7 +25,7 @@ detailed route on jemalloc as the Makefile of fee9986 runs it, no violation
 left after seven iterations, 43.6 GB at the peak) and from the timing ECO on
 its routed block (variant eco, tree of commit 838565f), run record "Clean
 build with repeated SRAM clock branches". The RTL is unchanged since
-4329eaa; the bench changed in b704f73. Of the sign-off checks only gatesim has read this build. The ECO's route phase was still in detailed route when these figures landed, so the ECO's database has not been judged by anything. The open items
+4329eaa; the bench changed in b704f73. Of the sign-off checks only gatesim has read this build. The ECO routed its changed nets with no violation left; its final report and GDS were still running when these figures landed, so sign-off has not judged the ECO's database. The open items
 stand in `signoff/pending`.
 
 The routed block of variant s2 (flow of commit ccf0b68, the last one that a
@@ -36,7 +36,7 @@ pin slew and port register skew, and missed setup by 23.6 ps, hold by
 30.3 ps at FF and Liberty slew on 7 pins; its column stays beside the new
 figures. Closed on the clean build by the project's own checks: skew in
 every domain, the divided clocks' insertion, the root-to-divided mismatch at
-SS and FF, and on the routed block before the ECO the floorplan check (local density, SLVT share, reach, pins, chains) and the scan flush of all 24 chains. Open: setup and hold after the ECO's routing (not yet measured; the routed block missed them before the ECO by 7.2 ps at SS and 9.6 ps at FF), the whole sign-off run on this build, clk_core insertion at SS (389.0 ps mean and 422.7 ps at most, against 350), detailed route memory (43.6 GB against 40), the time of make signoff (about 6 h 25 min by its stages, against 6 h) and the utilization.
+SS and FF, and on the ECO's routed database the floorplan check (local density, SLVT share, reach, pins, chains) and the scan flush of all 24 chains. Open: setup and hold after the ECO (not yet measured with the ECO's routed parasitics; the routed block missed them before the ECO by 7.2 ps at SS and 9.6 ps at FF), the whole sign-off run on this build, clk_core insertion at SS (389.0 ps mean and 422.7 ps at most, against 350), detailed route memory (43.6 GB against 40), the time of make signoff (about 6 h 25 min by its stages, against 6 h) and the utilization.
 
 | Target | Specification | Clean build and ECO (5218382, 838565f) | Packed floorplan, routed (s2, ccf0b68) |
 |---|---|---|---|
@@ -44,19 +44,19 @@ SS and FF, and on the routed block before the ECO the floorplan check (local den
 | Setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | before the ECO -7.2 ps on 5 endpoints (ECO session, extracted); after its SS phase +8.9 ps with the changed nets estimated; not yet judged by sign-off | -23.6 ps on a clock gate enable, from the sign-off run's reports |
 | Hold at SS, TT and FF | slack >= 0 | before the ECO -3.4 ps at SS (3 endpoints) and -9.6 ps at FF (301); after it +4.4 ps at SS and +2.1 ps at FF with the changed nets estimated; not yet judged by sign-off | +1.8 ps at SS, -11.5 ps at TT, -30.3 ps at FF |
 | Slew | sign-off: Liberty's 320 ps, and 60 ps on clock pins | the ECO buffered the 3 nets over the flow's limits less 20%; not yet judged by sign-off | 7 pins over 320 ps at SS, 1 at FF; clock pins pass |
-| Cells | 100,000 planned ceiling | 119,772 synthesized; 129,081 standard cells on the routed block before the ECO, fill and taps aside (floorplan check) | 119,772 synthesized; 129,417 on the routed block |
-| SLVT share | at most 32% | 6.0% of cells (floorplan check, routed block before the ECO) | 6.0% (floorplan check) |
+| Cells | 100,000 planned ceiling | 119,772 synthesized; 129,438 standard cells on the ECO's routed database, fill and taps aside (floorplan check) | 119,772 synthesized; 129,417 on the routed block |
+| SLVT share | at most 32% | 6.0% of cells (floorplan check, ECO's routed database) | 6.0% (floorplan check) |
 | Outline | 4:1, long edges north and south | die 691.20 x 174.42 um, core 689.04 x 172.26 um, fixed at RTL freeze | same |
-| Starting utilization | 52% | 41.1% (miss: the upright estimate table sets the height) | 41.2% |
+| Starting utilization | 52% | 41.2% (miss: the upright estimate table sets the height) | 41.2% |
 | Local density | 70% in any 20 x 20 um window (specification) | worst 68.6%, no window over (floorplan check) | worst 68.1% |
 | Insertion delay | 350 ps core, 420 ps divided | clk_core 389.0 mean, 422.7 max at SS (miss), 285.3 max at FF; divided 400.8 and 397.3 max at SS (clock report, routed before the ECO, extracted) | clk_core 391.7 mean, 422.2 max at SS |
 | Skew | 80 ps in each domain | clk_core 73.8 at SS, 62.1 at FF; clk_half 44.4, clk_qtr 30.9, pclk 15.9 at SS (same report) | clk_core 73.0 at SS |
 | Root-to-divided mismatch | 80 ps at every crossing register, SS and FF | 41.3 and 34.0 ps at SS, 32.9 and 28.6 ps at FF (same report) | 42.4 and 34.8 ps at SS |
 | SRAM clock advance | SRAMs ahead of their write registers (review row R2) | SRAM arrivals 296.1 to 355.2 ps at SS against a register mean of 389.0 ps (same report) | symbol buffers 6 and 7 at 371 and 391 ps |
 | Port register skew | 50 ps (sign-off) | not yet judged by sign-off | passes (sign-off clocks) |
-| Scan | chains of about 1,500 flops at most | 23 chains of 1,348 or 1,349 flops and one of 92, chain 0 the pclk flops; flush of every chain passes on the routed netlist before the ECO (scan flush) | flush of all 24 chains passes |
+| Scan | chains of about 1,500 flops at most | 23 chains of 1,348 or 1,349 flops and one of 92, chain 0 the pclk flops; flush of every chain passes on the ECO's routed database (scan flush) | flush of all 24 chains passes |
 | Static IR drop | 2.5% per rail | not yet judged on this build (sign-off ir) | passes (sign-off ir) |
-| Routing | signals M1 to M7, power M8 and M9; detailed route under 40 GB | no violation after seven iterations, 2 h 18 min on 14 threads, peak 43.6 GB (miss); the ECO's route of the nets that its repairs changed had 446 violations after its first iteration and was still running when these figures landed | clean after eight iterations, 45.7 GB; sign-off drc and lvs pass |
+| Routing | signals M1 to M7, power M8 and M9; detailed route under 40 GB | no violation after seven iterations, 2 h 18 min on 14 threads, peak 43.6 GB (miss); the ECO's route of the nets that its repairs changed ended with no violation and no antenna fault in four iterations (53 min, 43.6 GB) | clean after eight iterations, 45.7 GB; sign-off drc and lvs pass |
 | Coverage | 90% of lines and branches | 98.7% and 98.4% (sign-off coverage, b704f73) | same |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20, no survivor (sign-off mutants, b704f73; run record "Mutant check") | 30 of 30 and 19 of 20 |
 
