@@ -210,8 +210,26 @@ resources, no overflow) and detailed route on jemalloc, 76 min in all. The
 router's first iteration took 25.6 min and reached the same 43.6 GB as the
 full route, since it still visits every part of the block, and left 446
 violations; the fourth left none, 53 min after the router started, and
-check_antennas found no fault. The ECO's final report and GDS were still
-running when this record landed.
+check_antennas found no fault. The ECO's final report (with the flow's
+drop analysis, 18.4 min, 6.7 GB) and GDS followed. The clock report on
+its final database, with its extracted parasitics:
+
+.. code-block:: text
+
+   Corner: slow
+   clk_core registers  29850  insertion min  349.2 mean  389.9 max  423.1 ps  skew   73.9 ps  insertion MISS (limit 350)  skew met (limit 80)
+   clk_half registers    655  insertion min  358.0 mean  389.1 max  402.3 ps  skew   44.4 ps  insertion met (limit 420)  skew met (limit 80)
+   clk_qtr  registers    519  insertion min  367.9 mean  387.8 max  398.8 ps  skew   30.9 ps  insertion met (limit 420)  skew met (limit 80)
+   clk_core/clk_half crossing pairs   2099  mismatch min  -38.9 max   41.3 ps  worst |mismatch|   41.3 ps  met (limit 80)
+   clk_core/clk_qtr  crossing pairs  10368  mismatch min  -26.0 max   34.0 ps  worst |mismatch|   34.0 ps  met (limit 80)
+   Corner: fast
+   clk_core registers  29850  insertion min  223.8 mean  255.3 max  285.8 ps  skew   62.0 ps  insertion met (limit 350)  skew met (limit 80)
+   clk_core/clk_half crossing pairs   2099  mismatch min  -29.3 max   32.9 ps  worst |mismatch|   32.9 ps  met (limit 80)
+   clk_core/clk_qtr  crossing pairs  10368  mismatch min  -24.7 max   28.6 ps  worst |mismatch|   28.6 ps  met (limit 80)
+
+The SRAMs clock at 296.5 to 354.7 ps at SS. A sign-off run of the timing
+checks alone on the ECO's routed database was still running at the
+landing.
 
 On the ECO's routed database (6_1_fill.odb of variant eco) the floorplan
 check and the scan flush pass:
@@ -243,8 +261,7 @@ passed 24 of 24 on the synthesized netlist and this routed one
 Not done
 --------
 
-The whole sign-off run and the clock report on the ECO's database, and the
-hand-off views. The time of one
+The whole sign-off run on the ECO's database, and the hand-off views. The time of one
 ``make signoff`` is estimated from the stages, not measured: 3 h 25 min to
 GDS, about 1 h 20 min for the ECO with its final report, and 1 h 40 min or
 more for the sign-off run (s2), about 6 h 25 min against 6 h.

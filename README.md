@@ -25,7 +25,7 @@ detailed route on jemalloc as the Makefile of fee9986 runs it, no violation
 left after seven iterations, 43.6 GB at the peak) and from the timing ECO on
 its routed block (variant eco, tree of commit 838565f), run record "Clean
 build with repeated SRAM clock branches". The RTL is unchanged since
-4329eaa; the bench changed in b704f73. Of the sign-off checks only gatesim has read this build. The ECO routed its changed nets with no violation left; its final report and GDS were still running when these figures landed, so sign-off has not judged the ECO's database. The open items
+4329eaa; the bench changed in b704f73. Of the sign-off checks only gatesim has read this build. The ECO routed its changed nets with no violation left and wrote its final report and GDS (18 min), but no sign-off run has judged its database yet. The open items
 stand in `signoff/pending`.
 
 The routed block of variant s2 (flow of commit ccf0b68, the last one that a
@@ -34,9 +34,9 @@ mutants, equivalence, gatesim, rtl, crossings, placement, grid, macros,
 power, IR drop, DRC, LVS, the constraint checks, corners, parasitics, clock
 pin slew and port register skew, and missed setup by 23.6 ps, hold by
 30.3 ps at FF and Liberty slew on 7 pins; its column stays beside the new
-figures. Closed on the clean build by the project's own checks: skew in
+figures. Closed on the ECO's database by the project's own checks: skew in
 every domain, the divided clocks' insertion, the root-to-divided mismatch at
-SS and FF, and on the ECO's routed database the floorplan check (local density, SLVT share, reach, pins, chains) and the scan flush of all 24 chains. Open: setup and hold after the ECO (not yet measured with the ECO's routed parasitics; the routed block missed them before the ECO by 7.2 ps at SS and 9.6 ps at FF), the whole sign-off run on this build, clk_core insertion at SS (389.0 ps mean and 422.7 ps at most, against 350), detailed route memory (43.6 GB against 40), the time of make signoff (about 6 h 25 min by its stages, against 6 h) and the utilization.
+SS and FF (clock report on its final database), and on its routed database the floorplan check (local density, SLVT share, reach, pins, chains) and the scan flush of all 24 chains. Open: setup and hold after the ECO (not yet measured with the ECO's routed parasitics; the routed block missed them before the ECO by 7.2 ps at SS and 9.6 ps at FF), the whole sign-off run on this build, clk_core insertion at SS (389.9 ps mean and 423.1 ps at most, against 350), detailed route memory (43.6 GB against 40), the time of make signoff (about 6 h 25 min by its stages, against 6 h) and the utilization.
 
 | Target | Specification | Clean build and ECO (5218382, 838565f) | Packed floorplan, routed (s2, ccf0b68) |
 |---|---|---|---|
@@ -49,10 +49,10 @@ SS and FF, and on the ECO's routed database the floorplan check (local density, 
 | Outline | 4:1, long edges north and south | die 691.20 x 174.42 um, core 689.04 x 172.26 um, fixed at RTL freeze | same |
 | Starting utilization | 52% | 41.2% (miss: the upright estimate table sets the height) | 41.2% |
 | Local density | 70% in any 20 x 20 um window (specification) | worst 68.6%, no window over (floorplan check) | worst 68.1% |
-| Insertion delay | 350 ps core, 420 ps divided | clk_core 389.0 mean, 422.7 max at SS (miss), 285.3 max at FF; divided 400.8 and 397.3 max at SS (clock report, routed before the ECO, extracted) | clk_core 391.7 mean, 422.2 max at SS |
-| Skew | 80 ps in each domain | clk_core 73.8 at SS, 62.1 at FF; clk_half 44.4, clk_qtr 30.9, pclk 15.9 at SS (same report) | clk_core 73.0 at SS |
+| Insertion delay | 350 ps core, 420 ps divided | clk_core 389.9 mean, 423.1 max at SS (miss), 285.8 max at FF; divided 402.3 and 398.8 max at SS (clock report on the ECO's final database, extracted) | clk_core 391.7 mean, 422.2 max at SS |
+| Skew | 80 ps in each domain | clk_core 73.9 at SS, 62.0 at FF; clk_half 44.4, clk_qtr 30.9, pclk 15.9 at SS (same report) | clk_core 73.0 at SS |
 | Root-to-divided mismatch | 80 ps at every crossing register, SS and FF | 41.3 and 34.0 ps at SS, 32.9 and 28.6 ps at FF (same report) | 42.4 and 34.8 ps at SS |
-| SRAM clock advance | SRAMs ahead of their write registers (review row R2) | SRAM arrivals 296.1 to 355.2 ps at SS against a register mean of 389.0 ps (same report) | symbol buffers 6 and 7 at 371 and 391 ps |
+| SRAM clock advance | SRAMs ahead of their write registers (review row R2) | SRAM arrivals 296.5 to 354.7 ps at SS against a register mean of 389.9 ps (same report) | symbol buffers 6 and 7 at 371 and 391 ps |
 | Port register skew | 50 ps (sign-off) | not yet judged by sign-off | passes (sign-off clocks) |
 | Scan | chains of about 1,500 flops at most | 23 chains of 1,348 or 1,349 flops and one of 92, chain 0 the pclk flops; flush of every chain passes on the ECO's routed database (scan flush) | flush of all 24 chains passes |
 | Static IR drop | 2.5% per rail | not yet judged on this build (sign-off ir) | passes (sign-off ir) |
