@@ -47,7 +47,7 @@ check-floorplan:
 
 # CI runs the logic checks and the flow to global placement side by side,
 # each lane with its own threads, and fails when either lane fails.
-.PHONY: ci-logic ci-flow
+.PHONY: ci-logic ci-flow ci-early ci-place skip-io-place
 
 ci:
 	$(MAKE) -j 2 --output-sync=line ci-logic ci-flow
@@ -57,13 +57,21 @@ ci-logic:
 	$(MAKE) four-state-reset
 	$(MAKE) divider-phase
 
-# The placed database's two checks run side by side.
+# The early sign-off check reads the first global placement, whose scan
+# chains are stitched, beside the rest of placement and the floorplan check.
 ci-flow:
-	$(MAKE) global-place NUM_CORES=8
-	$(MAKE) -j 2 --output-sync=line ci-placed PLACED_DB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) skip-io-place NUM_CORES=8
+	$(MAKE) -j 2 --output-sync=line ci-early ci-place
 
-.PHONY: ci-placed
-ci-placed: early check-floorplan
+skip-io-place:
+	$(ORFS) $(RESULTS)/3_1_place_gp_skip_io.odb
+
+ci-early:
+	$(MAKE) early PLACED_DB=$(RESULTS)/3_1_place_gp_skip_io.odb
+
+ci-place:
+	$(MAKE) global-place NUM_CORES=12
+	$(MAKE) check-floorplan PLACED_DB=$(RESULTS)/3_3_place_gp.odb NUM_CORES=8
 
 four-state-reset:
 	scripts/four_state_reset.sh
@@ -129,48 +137,73 @@ ECO_HOLD_MARGIN ?= 2
 ECO_RUN = $(ORFS_ANY) FLOW_VARIANT=eco USRX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	USRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl
 
-.PHONY: eco
+.PHONY: eco eco-route-whole
 
 eco:
-	test -f $(ROUTE_ALLOCATOR)
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_0_branch.odb $(ECO_RESULTS)/6_0_slow.odb $(ECO_RESULTS)/6_0_fast.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
 	for name in 6_0_routed 6_1_fill 6_final; do cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/$$name.sdc || exit 1; done
-	for phase in branch slow fast route; do \
+	for phase in branch slow fast; do \
 		corner=$$(case $$phase in fast) echo fast;; *) echo slow;; esac); \
-		allocator=$$(test $$phase = route && echo $(ROUTE_ALLOCATOR)); \
-		LD_PRELOAD=$$allocator $(ECO_RUN) CORNERS=$$corner USRX_ECO_PHASE=$$phase RUN_LOG_NAME_STEM=6_0_eco_$$phase run; \
-		test -f $(ECO_RESULTS)/$$(case $$phase in route) echo 6_1_fill;; *) echo 6_0_$$phase;; esac).odb || exit 1; \
+		$(ECO_RUN) CORNERS=$$corner USRX_ECO_PHASE=$$phase RUN_LOG_NAME_STEM=6_0_eco_$$phase run; \
+		test -f $(ECO_RESULTS)/6_0_$$phase.odb || exit 1; \
 	done
+	$(MAKE) eco-route-whole
 	$(ORFS_ANY) FLOW_VARIANT=eco PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_report do-gds
 
-# Trial of a shorter ECO route, in a variant of its own: the ECO's repaired
-# database with every unchanged net held as fixed wiring, the changed nets
-# routed alone, their wiring spliced back into the DEF, then fill
-HELD_VARIANT = eco_held
+eco-route-whole:
+	test -f $(ROUTE_ALLOCATOR)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	LD_PRELOAD=$(ROUTE_ALLOCATOR) $(ECO_RUN) CORNERS=slow USRX_ECO_PHASE=route RUN_LOG_NAME_STEM=6_0_eco_route run
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+
+# Trial of an ECO route with the unchanged nets held, not part of make eco:
+# the ECO's repaired database with every unchanged net held as fixed special
+# wiring, the changed nets routed alone, their wiring spliced back into the
+# ECO's DEF, then a check of the spliced database around the new routes. The
+# router does not hold new wires to corner spacing and the end-of-line rules
+# against special wiring, so the nets that the check names (the new route and
+# the net beside it) are routed again in the next pass, with everything else
+# held, until the check finds nothing. A pass that leaves router violations
+# releases the held nets that they name to the next pass. Then fill.
+HELD_VARIANT ?= eco_held
 HELD_RESULTS = $(BUILD_DIR)/results/asap7/usrx/$(HELD_VARIANT)
+HELD_PASSES ?= 6
+HELD_ITERATIONS ?= 6
 HELD_ROUTE = $(ORFS_ANY) FLOW_VARIANT=$(HELD_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl
 
 .PHONY: eco-route-held
 
 eco-route-held:
 	mkdir -p $(HELD_RESULTS)
-	rm -f $(addprefix $(HELD_RESULTS)/,6_0_fast.def 6_0_route_1.def 6_0_route_1.clean 6_0_route_2.def \
-		6_0_route_2.clean 6_0_patched.def 6_1_fill.odb)
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(HELD_RESULTS)/
+	rm -f $(HELD_RESULTS)/6_0_fast.def $(HELD_RESULTS)/6_0_route_* $(HELD_RESULTS)/6_0_check_* \
+		$(HELD_RESULTS)/6_0_patched.def $(HELD_RESULTS)/6_1_fill.odb
+	test $(HELD_RESULTS) = $(ECO_RESULTS) || cp $(ECO_RESULTS)/6_1_fill.sdc $(HELD_RESULTS)/
 	USRX_DB=$(ECO_RESULTS)/6_0_fast.odb USRX_DEF=$(HELD_RESULTS)/6_0_fast.def \
 		openroad -no_init -no_splash -exit -threads 1 scripts/write_def.tcl
-	$(HELD_ROUTE) USRX_ECO_PHASE=route USRX_ECO_PASS=1 RUN_LOG_NAME_STEM=6_0_eco_route_1 run
-	test -f $(HELD_RESULTS)/6_0_route_1.def
-	routed=$(HELD_RESULTS)/6_0_route_1.def; \
-	if ! test -f $(HELD_RESULTS)/6_0_route_1.clean; then \
-		$(HELD_ROUTE) USRX_ECO_PHASE=route USRX_ECO_PASS=2 RUN_LOG_NAME_STEM=6_0_eco_route_2 run; \
-		test -f $(HELD_RESULTS)/6_0_route_2.clean || exit 1; \
-		routed="$$routed $(HELD_RESULTS)/6_0_route_2.def"; \
-	fi; \
-	python3 flow/def_splice.py $(HELD_RESULTS)/6_0_fast.def $(HELD_RESULTS)/6_0_patched.def $$routed
+	results=$(HELD_RESULTS); input=$$results/6_0_fast.def; release=; routed=; count=0; fresh=0; check=0; pass=1; \
+	while :; do \
+		if test $$pass -gt $(HELD_PASSES); then echo "ECO route: not clean after $(HELD_PASSES) passes"; exit 1; fi; \
+		$(HELD_ROUTE) USRX_ECO_PHASE=route USRX_ECO_PASS=$$pass USRX_ECO_INPUT=$$input USRX_ECO_RELEASE=$$release \
+			USRX_ECO_ITERATIONS=$(HELD_ITERATIONS) RUN_LOG_NAME_STEM=6_0_eco_route_$$pass run; \
+		test -f $$results/6_0_route_$$pass.def || exit 1; \
+		routed="$$routed $$results/6_0_route_$$pass.def"; count=$$((count + 1)); \
+		if test -f $$results/6_0_route_$$pass.clean; then \
+			check=$$((check + 1)); \
+			python3 flow/def_splice.py $$results/6_0_fast.def $$results/6_0_patched.def $$routed \
+				--fresh $$fresh --names $$results/6_0_check_$$check.in || exit 1; \
+			fresh=$$count; \
+			$(HELD_ROUTE) USRX_ECO_PHASE=check USRX_ECO_CHECK=$$check RUN_LOG_NAME_STEM=6_0_eco_check_$$check run; \
+			test -f $$results/6_0_check_$$check.out || exit 1; \
+			test -s $$results/6_0_check_$$check.out || break; \
+			input=$$results/6_0_patched.def; release=$$results/6_0_check_$$check.out; \
+		else \
+			input=$$results/6_0_route_$$pass.def; release=; \
+		fi; \
+		pass=$$((pass + 1)); \
+	done
 	$(HELD_ROUTE) USRX_ECO_PHASE=fill RUN_LOG_NAME_STEM=6_0_eco_fill run
 	test -f $(HELD_RESULTS)/6_1_fill.odb
 
@@ -279,17 +312,21 @@ finish: global-route
 	test -f $(ROUTE_ALLOCATOR)
 	LD_PRELOAD=$(ROUTE_ALLOCATOR) $(ORFS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= finish
 
-# The sign-off run and the project's own checks run side by side.
-SIGNOFF_CORES ?= 10
+# The sign-off run and the project's own checks run side by side, the own
+# checks at a lower priority: the sign-off run is the longer of the two.
+SIGNOFF_CORES ?= 13
 
-.PHONY: signoff-run own-checks
+.PHONY: signoff-run own-checks nice-own-checks
 
 signoff: finish
 	$(MAKE) eco
-	$(MAKE) -k -j 2 --output-sync=target signoff-run own-checks
+	$(MAKE) -k -j 2 --output-sync=target signoff-run nice-own-checks
 
 signoff-run:
 	signoff run signoff/usrx.toml -D variant=eco -j $(SIGNOFF_CORES) --record
+
+nice-own-checks:
+	nice -n 10 $(MAKE) own-checks
 
 own-checks:
 	status=0; \

@@ -39,7 +39,12 @@ def main():
     parser.add_argument("original")
     parser.add_argument("output")
     parser.add_argument("routed", nargs="+")
+    parser.add_argument("--names", help="write the names of the nets taken from the routed DEFs "
+                        "from position --fresh on, one a line, for the check")
+    parser.add_argument("--fresh", type=int, default=0)
     args = parser.parse_args()
+    if not 0 <= args.fresh < len(args.routed):
+        sys.exit(f"def_splice: --fresh {args.fresh} is not a position among {len(args.routed)} routed DEFs")
 
     with open(args.original) as file:
         original = file.read()
@@ -64,10 +69,13 @@ def main():
     spliced = 0
     rerouted = 0
     routed_nets = {}
-    for scratch in scratches:
+    fresh = set()
+    for position, scratch in enumerate(scratches):
         for name, entry in entries(section(scratch, "NETS").group(2)).items():
             if routed(entry):
                 routed_nets[name] = entry
+                if position >= args.fresh:
+                    fresh.add(name)
     for name, entry in routed_nets.items():
         if name not in nets:
             sys.exit(f"def_splice: routed net {name} is not in the original")
@@ -91,6 +99,11 @@ def main():
               + f"NETS {len(nets)} ;\n{body}END NETS\n" + original[original_nets.end():])
     with open(args.output, "w") as file:
         file.write(output)
+    if args.names:
+        if not fresh:
+            sys.exit(f"def_splice: no routed net in the DEFs from position {args.fresh} on")
+        with open(args.names, "w") as file:
+            file.write("".join(f"{name}\n" for name in sorted(fresh)))
     added = len(scratch_vias.group(2).splitlines()) - len(original_vias.group(2).splitlines())
     print(f"def_splice: {spliced} nets spliced, {rerouted} of them rerouted, {added} via lines added")
 

@@ -15,10 +15,31 @@ foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
 
+if {$phase eq "check"} {
+    source [file join [file dirname [info script]] eco_check.tcl]
+    exit
+}
+
 if {$phase eq "route"} {
+    # Pass 1 reads the ECO's DEF, pass 2 the first pass's (which leaves the
+    # nets to route again without wiring), and each later pass the spliced
+    # DEF with the nets that the check named stripped of their wiring.
     set pass $::env(USRX_ECO_PASS)
-    read_def [expr {$pass == 1 ? "$results/6_0_fast.def" : "$results/6_0_route_[expr {$pass - 1}].def"}]
+    read_def $::env(USRX_ECO_INPUT)
     set block [ord::get_db_block]
+    if {[info exists ::env(USRX_ECO_RELEASE)] && $::env(USRX_ECO_RELEASE) ne ""} {
+        set file [open $::env(USRX_ECO_RELEASE) r]
+        set names [split [string trim [read $file]] "\n"]
+        close $file
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+                error "ECO route: net $name to route again is not a wired net"
+            }
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "ECO route: [llength $names] nets to route again from the check"
+    }
 
     # Held nets as fixed special wiring
     # A net read from a DEF is special only if it came from SPECIALNETS, so
@@ -70,10 +91,11 @@ if {$phase eq "route"} {
     # Routing pass
     # A held wire can block a new pin's access, and the router cannot move it:
     # three such shorts on M2 stayed from the 7th iteration to the 15th. The
-    # held nets named in the markers left after the first pass lose their
-    # wiring, and a second session routes them. A second global route in the
-    # same session gave guides that miss their pins (DRT-0218). Global route
-    # allows congestion, since the fixed shapes take much of its capacity.
+    # held nets named in the markers left after a pass lose their wiring, and
+    # the next pass, a session of its own, routes them. A second global route
+    # in the same session gave guides that miss their pins (DRT-0218). Global
+    # route allows congestion, since the fixed shapes take much of its
+    # capacity.
     source $::env(FASTROUTE_TCL)
     set route_args ""
     append_env_var route_args dbProcessNode -db_process_node 1
@@ -86,7 +108,7 @@ if {$phase eq "route"} {
     set drc_report $::env(REPORTS_DIR)/6_eco_drc_$pass.rpt
     file delete $drc_report $results/6_0_route_$pass.clean
     global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
-    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 10 {*}$route_args
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(USRX_ECO_ITERATIONS) {*}$route_args
     set report [open $drc_report r]
     set markers [read $report]
     close $report
@@ -103,7 +125,7 @@ if {$phase eq "route"} {
             }
         }
         puts "ECO route: pass $pass released [llength $released] held nets: [lrange $released 0 9]"
-        if {$pass > 1 || [llength $released] == 0} {
+        if {[llength $released] == 0} {
             error "ECO route: $violations violations left"
         }
     }

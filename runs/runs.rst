@@ -351,3 +351,25 @@ from the run on, with the thread count.
      - 
      - trial 5: two passes 22 min, 15.9 GB (8 threads); trials 1 to 4 on 4 threads beside a sign-off run
      - ECO route with the unchanged nets held
+   * - ECO route with the unchanged nets held, trial 6 with check and repair (eco_held2)
+     - working tree of the record, on the ECO's database of 838565f
+     - four routing passes and two checks of the changed nets
+     - 
+     - 
+     - 
+     - 
+     - 52 checker markers after passes 1 and 2, 41 after the repair pass of 81 nets; stopped
+     - 
+     - passes 13.2, 3.8, 12.7 min, peak 16.9 GB; checks 11.3 and 7.3 min (14 threads)
+     - ECO route: the held route's blind spot, and a whole-block route in steps
+   * - ECO route in single steps, tries 1 and 2 (eco)
+     - working tree of the record, on the ECO's database of 838565f
+     - first step of detailed route
+     - 
+     - 
+     - 
+     - 
+     - 461 and 486 router markers after the first step; stopped
+     - 
+     - pin access 7.8 and 7.1 min, first step 20.9 and 20.6 min, 43.6 GB (14 threads)
+     - ECO route: the held route's blind spot, and a whole-block route in steps

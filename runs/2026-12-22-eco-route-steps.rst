@@ -1,0 +1,131 @@
+ECO route: the held route's blind spot, and a whole-block route in steps
+========================================================================
+
+Question: the held-net ECO route (run record "ECO route with the unchanged
+nets held") left 51 corner spacing and end-of-line markers that the router
+never reported. Why, can a check of the spliced database mend them, and is
+there a shorter way to route the ECO's changed nets on the whole block?
+
+Cause of the held route's markers
+---------------------------------
+
+We ran the router's checker (``drt::check_drc``) on a 4 x 4 um box around
+one of sign-off's markers (``_016429_`` against ``net11764`` on M2 at
+221.78, 56.30 um), once on the first pass's DEF, where ``net11764`` is held
+as special wiring, and once on the spliced DEF, where every net is an
+ordinary net again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Markers in the box
+   * - first pass, held nets special
+     - 0
+   * - spliced, all nets ordinary
+     - 1 (Corner Spacing, ``_016429_`` and ``net11764``, M2)
+   * - spliced, ``net11764`` alone made special again
+     - 1, a different one (``_099367_`` and ``net11764`` on M3), the M2 marker gone
+
+The shapes are the same in both forms (the M2 wire of ``net11764`` is 221.526
+to 221.778 by 56.268 to 56.286 um either way), so the checker, and with it
+the router, does not hold an ordinary wire to corner spacing or to the
+end-of-line rules against special wiring; metal spacing and shorts are
+checked. The special form also lacks the wire's patches (the M3 patch at
+221.760, 56.291 um is missing), since ``dbWirePathItr`` does not return
+them, which moves some markers around.
+
+Check and repair of the held route (trial 6)
+--------------------------------------------
+
+``flow/eco_check.tcl`` reads the spliced DEF and runs the checker over
+10 um tiles that the newly routed nets touch (1 um halo), joined into runs
+along each row; it keeps the markers that name a newly routed net and
+another net, and names both nets to the next routing pass, which routes
+them with everything else held. On the trial-5 database it found 52
+markers, against sign-off's 51 (the same list, one end-of-line marker
+counted twice), so it fails where sign-off fails. A whole check takes
+about 9 s a run for reading the block, whatever the run's size.
+
+``make eco-route-held HELD_VARIANT=eco_held2`` on 14 threads, working tree of
+this record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - DEF of the ECO's database, pass 1 (720 nets)
+     - 13.2 min
+     - 4 router violations left after 6 iterations; peak 16.9 GB
+   * - pass 2 (4 held nets released)
+     - 3.8 min
+     - clean
+   * - splice, check 1 (724 nets, 40 runs)
+     - 11.3 min
+     - 52 markers, 81 nets to route again
+   * - pass 3 (81 nets)
+     - 12.7 min
+     - clean for the router; peak 14.9 GB
+   * - splice, check 2 (81 nets, 22 runs)
+     - 7.3 min
+     - 41 markers, 56 nets to route again
+   * - pass 4
+     - stopped
+     - 
+
+The loop did not converge: after 48 minutes it still had 41 markers.
+Each routing pass costs 10 to 13 minutes however few its nets, since the
+router's first two iterations visit every part of the block (3.5 to 4.5
+min each). About eight of check 2's markers repeat check 1's, because
+check 1 had split the markers' sources as a Tcl list, which drops the
+escapes in names such as ``buffer_write_data\[1799\]``, so those held nets
+were not released; the check now splits them as text and stops on a name
+it cannot find. The rest are new neighbours of the rerouted nets. With the
+whole-block route at about 67 minutes, the held route saves memory (17 GB
+against 43.6 GB) but not time, so ``make eco`` keeps the whole-block route
+and ``make eco-route-held`` stays a trial.
+
+Whole-block route in steps
+--------------------------
+
+The whole-block ECO route of the clean build took 53 min of detailed
+route: its first iteration (25.6 min) routed the nets without wires and
+left 446 markers, the second (24.8 min) visited the whole block again and
+left 39, and two short ones ended at none. The router visits every part
+of the block in an iteration while more than 100 markers are left; at 100
+or fewer it visits only the parts around them. We tried the router's
+single-step mode (``detailed_route -single_step_dr``, then ``drt::step_dr``
+steps and ``drt::step_end``) on the ECO's database (``6_0_fast.odb`` of
+variant eco), hoping that one incremental step could leave few enough
+markers for the cheap steps to take over:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - First step
+     - Pin access
+     - First step's time, peak
+     - Markers left
+   * - 1
+     - incremental, maze end 3, marker cost 0 (the stock first iteration)
+     - 7.8 min
+     - 20.9 min, 43.6 GB
+     - 461
+   * - 2
+     - incremental, maze end 8, marker cost 32
+     - 7.1 min
+     - 20.6 min, 43.6 GB
+     - 486
+
+With over 100 markers left, try 1's second step visited the whole block
+again (5.7 min for its first 20%, 35 GB), as the stock second iteration
+does; both tries were stopped there. The markers after the first step lie
+on M2 to M6 (try 2: 233 shorts, 105 end-of-line keep-out, 43 metal
+spacing), so they are new routes meeting kept wires along their length,
+not only at the new cells' pins, and releasing the wires of the changed
+cells' neighbours would not remove them. ``make eco`` keeps the stock
+route, and the ECO's final database is the one signed off before (its
+files were put back after the tries).
