@@ -127,10 +127,13 @@ clock-report:
 	exit $$status
 
 # Timing ECO on the routed database, in a flow variant of its own: repeaters
-# on long SRAM clock branches, setup and hold repair at the slow corner, hold
-# repair at the fast one, routing of the changed nets, then the flow's final
-# report and GDS of that variant. The report leaves the supply drop to
-# sign-off's ir check, which decides it (13 of its 18 minutes on this block).
+# on long SRAM clock branches, threshold-voltage swaps for hold at the fast
+# corner and then for setup and hold at the slow one (a swap keeps the cell's
+# footprint and pins, so it needs no routing), setup and hold repair at the
+# slow corner, hold repair at the fast one, routing of the nets that the
+# repairs changed, if any, then the flow's final report and GDS of that
+# variant. The report leaves the supply drop to sign-off's ir check, which
+# decides it (13 of its 18 minutes on this block).
 ECO_RESULTS = $(BUILD_DIR)/results/asap7/usrx/eco
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 2
@@ -141,12 +144,13 @@ ECO_RUN = $(ORFS_ANY) FLOW_VARIANT=eco USRX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 eco:
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_0_branch.odb $(ECO_RESULTS)/6_0_slow.odb $(ECO_RESULTS)/6_0_fast.odb $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(addprefix $(ECO_RESULTS)/,6_0_branch.odb 6_0_vt_fast.odb 6_0_vt_swaps.txt 6_0_vt_slow.odb 6_0_slow.odb \
+		6_0_fast.odb 6_1_fill.odb)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
 	for name in 6_0_routed 6_1_fill 6_final; do cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/$$name.sdc || exit 1; done
-	for phase in branch slow fast; do \
-		corner=$$(case $$phase in fast) echo fast;; *) echo slow;; esac); \
+	for phase in branch vt_fast vt_slow slow fast; do \
+		corner=$$(case $$phase in *fast) echo fast;; *) echo slow;; esac); \
 		$(ECO_RUN) CORNERS=$$corner USRX_ECO_PHASE=$$phase RUN_LOG_NAME_STEM=6_0_eco_$$phase run; \
 		test -f $(ECO_RESULTS)/6_0_$$phase.odb || exit 1; \
 	done

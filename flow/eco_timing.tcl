@@ -1,13 +1,15 @@
 # Timing ECO on the routed block, one corner a session
-# The flow's "run" target calls this four times: the SRAM clock branches,
-# repair with only the slow corner loaded, repair with only the fast one, then
-# routing. With both corners in one session the divided clocks take the slow
-# latency up to their gates, and hold repair would then pad paths that miss
-# at neither corner.
+# The flow's "run" target calls this once a phase: the SRAM clock branches,
+# threshold-voltage swaps with only the fast corner loaded and then with only
+# the slow one, repair with only the slow corner, repair with only the fast
+# one, then routing. With both corners in one session the divided clocks take
+# the slow latency up to their gates, and hold repair would then pad paths
+# that miss at neither corner.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set phase $::env(USRX_ECO_PHASE)
-set inputs [dict create branch 6_0_routed slow 6_0_branch fast 6_0_slow route 6_0_fast]
+set inputs [dict create branch 6_0_routed vt_fast 6_0_branch vt_slow 6_0_vt_fast slow 6_0_vt_slow fast 6_0_slow \
+    route 6_0_fast]
 set input [dict get $inputs $phase]
 load_design $input.odb 6_0_routed.sdc
 
@@ -22,6 +24,19 @@ load_design $input.odb 6_0_routed.sdc
 # The detailed router runs its own pin access, so the global router goes
 # without one (it cost another 9 minutes).
 if {$phase eq "route"} {
+    set open 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr open
+        }
+    }
+    puts "ECO route: $open nets to route"
+    if {$open == 0} {
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+        write_db $::env(RESULTS_DIR)/6_1_fill.odb
+        exit
+    }
     source $::env(FASTROUTE_TCL)
     set access_args ""
     append_env_var access_args dbProcessNode -db_process_node 1
@@ -33,8 +48,32 @@ if {$phase eq "route"} {
     append_env_var route_args OR_K -or_k 1
     append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
     append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
+    detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
+
+    # Steps of the router
+    # The stock schedule's second and third iterations reroute every net that
+    # has no kept wire, and the second visited the whole block again (25
+    # minutes) with 446 markers to mend. The first step here is the stock
+    # first iteration, which routes the nets without wires and keeps the rest.
+    # Each later step mends markers with the stock schedule's later costs
+    # (route shape 8, marker 32), over the parts around them once there are
+    # at most 100. Ripup mode 3 is the incremental one, 0 the markers only.
+    drt::step_dr 7 0 3 8 0 8 0.95 3 1
+    puts "ECO route: step 0 left [drt::detailed_route_num_drvs] violations"
+    set step 1
+    foreach offset {-2 -5 0 -1 -2 -3 -4 -5 -6 0 -1 -2 -3 -4 -5 -6} {
+        if {[drt::detailed_route_num_drvs] == 0} {
+            break
+        }
+        drt::step_dr 7 $offset 8 8 32 16 0.95 0 0
+        puts "ECO route: step $step left [drt::detailed_route_num_drvs] violations"
+        incr step
+    }
+    drt::step_end
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations != 0} {
+        error "ECO route: $violations violations left after $step steps"
+    }
     check_antennas
     filler_placement $::env(FILL_CELLS)
     global_connect
@@ -50,7 +89,14 @@ proc report_slack {label} {
 
 # Legalisation and rewiring of the changes
 # Only new and resized cells move. Nets of new, moved or resized cells lose
-# their wires; the route phase routes them again.
+# their wires; the route phase routes them again. A cell that only changed its
+# threshold-voltage flavour keeps its footprint and pins, so it counts as
+# unchanged.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+    return $base
+}
+
 proc eco_commit {phase before} {
     set block [ord::get_db_block]
     set locked {}
@@ -59,7 +105,7 @@ proc eco_commit {phase before} {
         if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
             continue
         }
-        if {[lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+        if {[footprint [lindex [dict get $before $name] 1]] eq [footprint [[$inst getMaster] getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -73,9 +119,11 @@ proc eco_commit {phase before} {
     set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        set now [list [$inst getLocation] [[$inst getMaster] getName]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-            continue
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] location master
+            if {$location eq [$inst getLocation] && [footprint $master] eq [footprint [[$inst getMaster] getName]]} {
+                continue
+            }
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -174,6 +222,134 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {$::env(USRX_HOLD_DELAY_CELLS)} {
     unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}]
 }
+
+# Threshold-voltage swaps
+# A swap between the LVT, RVT and SLVT flavours of a cell keeps its footprint
+# and pins, so it needs no routing. At FF every cell that drives a point of a
+# path short of the hold margin, launching registers included, takes the RVT
+# flavour, in up to six rounds. At SS a swap on a path short of the setup
+# margin is taken back, setup takes faster flavours on the paths that still
+# miss, and hold gets the same rounds as at FF, less any swap that would
+# leave the cell's setup slack short of the setup margin. The repair phases
+# after mend what is left.
+proc slower_swaps {margin {setup_margin ""}} {
+    set swaps {}
+    for {set round 1} {$round <= 6} {incr round} {
+        # Paths go stale once timing is updated, so the drivers are gathered
+        # first
+        set drivers [dict create]
+        foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+            foreach pin [[$path_end path] pins] {
+                if {![$pin is_top_level_port] && [$pin is_driver]} {
+                    dict set drivers [get_full_name $pin] 1
+                }
+            }
+        }
+        set count 0
+        foreach driver [dict keys $drivers] {
+            set inst [sta::sta_to_db_inst [[get_pins $driver] instance]]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base]} {
+                continue
+            }
+            set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+            if {$slower eq "NULL"} {
+                continue
+            }
+            $inst swapMaster $slower
+            if {$setup_margin ne "" && [get_property [get_pins $driver] slack_max] < $setup_margin} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                continue
+            }
+            lappend swaps [list [$inst getName] $master]
+            incr count
+        }
+        puts "ECO $::phase: hold round $round, $count cells swapped"
+        if {$count == 0} {
+            break
+        }
+    }
+    return $swaps
+}
+
+# repair_timing's own swap move stops on the SPEF's parasitics once cells
+# have changed (EST-0104), so setup takes faster flavours the same way.
+proc faster_swaps {margin} {
+    for {set round 1} {$round <= 6} {incr round} {
+        set count 0
+        foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+            foreach pin [[$path_end path] pins] {
+                if {[$pin is_top_level_port] || ![$pin is_driver]} {
+                    continue
+                }
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base flavour]} {
+                    continue
+                }
+                set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$flavour eq "R" ? "L" : "SL"}]]
+                if {$faster eq "NULL"} {
+                    continue
+                }
+                $inst swapMaster $faster
+                incr count
+            }
+        }
+        puts "ECO $::phase: setup round $round, $count cells swapped"
+        if {$count == 0} {
+            break
+        }
+    }
+}
+
+if {$phase eq "vt_fast"} {
+    set swaps [slower_swaps $::env(USRX_ECO_HOLD_MARGIN)]
+    set file [open $::env(RESULTS_DIR)/6_0_vt_swaps.txt w]
+    foreach swap $swaps {
+        puts $file $swap
+    }
+    close $file
+    report_slack "$phase after [llength $swaps] swaps"
+    write_db $::env(RESULTS_DIR)/6_0_$phase.odb
+    exit
+}
+
+if {$phase eq "vt_slow"} {
+    set originals [dict create]
+    set file [open $::env(RESULTS_DIR)/6_0_vt_swaps.txt r]
+    while {[gets $file line] >= 0} {
+        dict set originals {*}$line
+    }
+    close $file
+    set reverted 0
+    for {set round 1} {$round <= 6} {incr round} {
+        set count 0
+        foreach path_end [find_timing_paths -path_delay max -slack_max $::env(USRX_ECO_SETUP_MARGIN) -group_path_count 5000 -endpoint_path_count 1] {
+            foreach pin [[$path_end path] pins] {
+                if {[$pin is_top_level_port] || ![$pin is_driver]} {
+                    continue
+                }
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                set name [$inst getName]
+                if {[dict exists $originals $name]} {
+                    $inst swapMaster [[ord::get_db] findMaster [dict get $originals $name]]
+                    dict unset originals $name
+                    incr count
+                }
+            }
+        }
+        incr reverted $count
+        if {$count == 0} {
+            break
+        }
+    }
+    report_slack "$phase with the FF swaps, $reverted taken back"
+    faster_swaps $::env(USRX_ECO_SETUP_MARGIN)
+    set swaps [slower_swaps $::env(USRX_ECO_HOLD_MARGIN) $::env(USRX_ECO_SETUP_MARGIN)]
+    report_slack "$phase after [llength $swaps] hold swaps"
+    write_db $::env(RESULTS_DIR)/6_0_$phase.odb
+    exit
+}
+
 if {$phase eq "slow"} {
     repair_design
     repair_timing -setup -setup_margin $::env(USRX_ECO_SETUP_MARGIN) -verbose

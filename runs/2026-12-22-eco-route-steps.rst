@@ -129,3 +129,56 @@ not only at the new cells' pins, and releasing the wires of the changed
 cells' neighbours would not remove them. ``make eco`` keeps the stock
 route, and the ECO's final database is the one signed off before (its
 files were put back after the tries).
+
+Probe: hold at FF by threshold-voltage swaps alone
+--------------------------------------------------
+
+A swap between the LVT, RVT and SLVT flavours of a cell keeps its
+footprint and pins, so it needs no routing. On the routed block before the
+ECO (``6_0_routed.odb`` with its SPEF, flow's SDC, FF alone in the
+session), a scratch script swapped every LVT or SLVT cell that drives a
+point of a path under 2 ps of hold slack, launching registers included,
+to RVT, six passes in all:
+
+.. code-block:: text
+
+   FF hold before: 306 endpoints, worst -12.5 ps
+   pass 1: 354 paths under 2 ps, swapped 431
+   ...
+   pass 6: 6 paths under 2 ps, swapped 2
+   FF hold after 655 swaps: 4 endpoints, worst -8.2 ps
+
+The four left are clk_half to clk_core pointer crossings
+(``u_table_unit.u_op_queue.read_pointer[2]`` to ``read_pointer_seen[2]``
+and the like), whose launching register and gate are RVT already and whose
+capture clock arrives 74 ps after the launch clock at FF. The swaps' cost to
+setup at SS was not measured, and nothing of this is in the flow yet. It
+points to an ECO that mends most hold misses without routing, with only a
+few repeaters left to route.
+
+Sign-off on 13 cores
+--------------------
+
+``make signoff`` now runs the sign-off command on 13 cores and the
+project's own checks beside it at a lower priority (``nice``). The two
+ran so on the final database (the timing ECO of 838565f on the clean
+build of 5218382), from the tree of commit b5d2274, as ``make -k -j 2
+signoff-run nice-own-checks``; the route and ECO trials above ran on 2
+threads beside it for about 40 of its minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1661 s
+   PASS  drc          3 of 3 items passed, 3660 s
+   PASS  routing      6 of 6 items passed, 5293 s
+   SIGNOFF PASS usrx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 1:28:26
+   Maximum resident set size (kbytes): 19055800
+
+The run took 88 min against 104 min on 10 cores, with the routing check
+(88 min) as its longest part, and its figures equal the earlier runs'
+(``runs/signoff.csv`` did not change). The own checks ended before it:
+four-state reset, divider phase, scan flush, floorplan check and the views'
+read-back pass. The clock report fails, as before, on the one miss that
+stands in ``signoff/pending`` (clk_core insertion at SS, 389.9 ps mean
+against 350 ps), so the target ends with an error.
