@@ -312,17 +312,20 @@ and clock report. Each row gives the failing case from those reports.
        detailed route at 2 h 18 min. Routed on jemalloc, whose memory falls
        back between the router's batches, the peak is 43.6 GB against
        45.7 GB, still over the bound; both items are listed. The whole
-       sign-off run on the final block took 104 and 117 min on 10 cores in
-       two runs, so the measured stages add up to about 6 h 30 to 6 h 50 min. The ECO's route no
-       longer runs a second pin access, and its final report leaves the drop
-       analysis to sign-off. A trial that routes the ECO's changed nets with
-       every other net held as fixed wiring, in two passes, routed them
-       in about 22 min at 15.9 GB on 8 threads without a router violation,
-       but sign-off's routing check finds 51 corner spacing and end-of-line
-       markers between new routes and held wires (and the DRC deck 19), so
-       it is not part of make eco.
-     - run table; run records "Sign-off of the timing ECO's database" and
-       "ECO route with the unchanged nets held"
+       sign-off run on the final block took 104 and 117 min on 10 cores, and
+       88 min on 13 cores with the own checks beside it at a lower priority.
+       Routing the ECO's changed nets with every other net held as special
+       wiring saves memory (16.9 GB) but not time: the router does not check
+       corner spacing or end-of-line rules against special wiring, and a
+       check-and-repair loop on the spliced database did not converge (52,
+       then 41 markers). The ECO now mends most misses by threshold-voltage
+       swaps, which need no routing, and runs the router in single steps: on
+       the clean build 30 nets were left to route, in 35 min against 76.
+       That brings make signoff to about 6 h by its measured stages, with
+       no margin; it is listed until one run has measured it.
+     - run table; run records "Sign-off of the timing ECO's database",
+       "ECO route with the unchanged nets held" and "ECO route: the held
+       route's blind spot, and a whole-block route in steps"
    * - P7
      - A mutant that delays admission of lookups and APB operations by one
        cycle after every record push survives; the specification gave no

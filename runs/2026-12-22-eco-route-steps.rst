@@ -43,8 +43,9 @@ Check and repair of the held route (trial 6)
 along each row; it keeps the markers that name a newly routed net and
 another net, and names both nets to the next routing pass, which routes
 them with everything else held. On the trial-5 database it found 52
-markers, against sign-off's 51 (the same list, one end-of-line marker
-counted twice), so it fails where sign-off fails. A whole check takes
+markers against sign-off's 51: every pair of nets and rule that sign-off
+names, and one end-of-line keep-out on M2 (``net12837`` and ``net20385``)
+that sign-off does not, so it fails where sign-off fails. A whole check takes
 about 9 s a run for reading the block, whatever the run's size.
 
 ``make eco-route-held HELD_VARIANT=eco_held2`` on 14 threads, working tree of
@@ -152,9 +153,7 @@ The four left are clk_half to clk_core pointer crossings
 (``u_table_unit.u_op_queue.read_pointer[2]`` to ``read_pointer_seen[2]``
 and the like), whose launching register and gate are RVT already and whose
 capture clock arrives 74 ps after the launch clock at FF. The swaps' cost to
-setup at SS was not measured, and nothing of this is in the flow yet. It
-points to an ECO that mends most hold misses without routing, with only a
-few repeaters left to route.
+setup at SS was not measured in the probe; the ECO below handles it.
 
 Sign-off on 13 cores
 --------------------
@@ -182,3 +181,74 @@ four-state reset, divider phase, scan flush, floorplan check and the views'
 read-back pass. The clock report fails, as before, on the one miss that
 stands in ``signoff/pending`` (clk_core insertion at SS, 389.9 ps mean
 against 350 ps), so the target ends with an error.
+
+Timing ECO with swaps and a routing in steps (ecovt)
+----------------------------------------------------
+
+``make eco`` of commit d4371ec adds two phases ahead of the buffering ones.
+At FF every LVT or SLVT cell that drives a path short of the 2 ps hold
+margin takes its RVT flavour (up to six rounds). At SS a swap on a path
+short of the 5 ps setup margin is taken back, the cells of paths that still
+miss setup take the next faster flavour, and hold at SS gets the same
+rounds as FF, less any swap that would leave the cell's setup slack under
+5 ps. The buffering phases then mend what is left, and the route phase
+runs the router's first iteration as a single step, then steps that mend
+markers. The phases ran by hand with the target's settings in variant
+ecovt, from the branch phase's database of the clean build; the swap and
+buffering phases on 2 threads beside the sign-off run above, the route on
+14 threads alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Time
+     - Result
+   * - swaps at FF
+     - 8 min
+     - 878 swaps; FF hold 306 endpoints (-12.5 ps) to 4 (-7.9 ps)
+   * - swaps at SS
+     - 8 min
+     - 21 FF swaps taken back, 22 cells faster, 25 slower; SS setup 0 endpoints (worst +10.0 ps), SS hold 0 (+5.3 ps)
+   * - repair at SS
+     - 5.3 min
+     - 3 buffers for slew (the same 3 as in the ECO of 838565f), 6 nets to route
+   * - repair at FF
+     - 5.2 min
+     - FF hold 3 endpoints (-1.8 ps); 12 hold buffers, 24 nets to route
+   * - route
+     - 35.3 min, 43.8 GB
+     - 30 nets; pin access 7.8 min; step 0 21.5 min, 91 markers; step 1 3.1 min, none; no antenna fault
+
+The ECO of 838565f had inserted 5 buffers and 5 hold buffers at SS and 349
+hold buffers at FF, and its route took 76 min. Here the route's second
+step visits only the parts around the 91 markers, where the stock second
+iteration visited the whole block again. The router's peak stays at the
+full route's 43.8 GB, since the first step still visits every part of the
+block.
+
+Sign-off's timing, electrical and LVS checks pass on the result
+(``signoff run signoff/usrx.toml --only slack,electrical,lvs -D
+variant=ecovt -j 8``, 21 min, beside a CI run):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 819 s
+   PASS  electrical   13 of 13 items passed, 1235 s
+   PASS  slack        36 of 36 items passed, 1241 s
+   figures: period_ns=1 setup_slack_ns=0.010044 hold_slack_ns=0.002061
+
+Setup is +10.0 ps at SS (+9.8 ps on the ECO of 838565f), and hold +5.2 ps at
+SS, +6.1 ps at TT and +2.1 ps at FF. Routing, DRC, the power and drop
+checks, gatesim and the own checks have not read this database; the next
+``make signoff`` builds it again and runs them all.
+
+Not done
+--------
+
+No whole sign-off run has read the swapped ECO's database. ``make
+signoff`` has not run end to end. By the measured stages it would take
+about 6 h (clean build 3 h 25 min, ECO about 70 min with two of its phases
+measured on 2 threads, sign-off 88 min), against 6 h. The held route's
+check was changed after trial 6 (sources split as text) and then run only
+on one net.

@@ -373,3 +373,25 @@ from the run on, with the thread count.
      - 
      - pin access 7.8 and 7.1 min, first step 20.9 and 20.6 min, 43.6 GB (14 threads)
      - ECO route: the held route's blind spot, and a whole-block route in steps
+   * - whole sign-off run on 13 cores, own checks beside it (eco)
+     - b5d2274 (tree), database of the ECO of 838565f
+     - sign-off
+     - +0.0098 (sign-off, SS)
+     - 0
+     - +0.0021 (sign-off, FF)
+     - 
+     - 0 (sign-off routing, drc, lvs)
+     - 48,867
+     - 88 min on 13 cores, 19.1 GB; own checks beside it at a lower priority
+     - ECO route: the held route's blind spot, and a whole-block route in steps
+   * - timing ECO with threshold-voltage swaps and a routing in steps (ecovt)
+     - d4371ec (phases run by hand with the target's settings)
+     - GDS
+     - +0.0100 (after the SS swaps, SPEF)
+     - 
+     - +0.0053 (SS), +0.0021 (FF, after hold buffers, changed nets estimated)
+     - 0
+     - 0 (router, two steps)
+     - 
+     - swaps at FF and SS 8 min each and repairs 5.3 and 5.2 min (2 threads, beside a sign-off run); route 35.3 min, 43.8 GB (14 threads)
+     - ECO route: the held route's blind spot, and a whole-block route in steps

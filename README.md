@@ -36,7 +36,11 @@ passed` after 104 min. A first run from the tree of commit 2634161 had
 failed only on the pending rows of slack and slew, which had nothing left
 under them and were then removed (run record "Sign-off of the timing ECO's
 database"). `runs/signoff.csv` holds the second run's figures, which equal
-the first's.
+the first's. A third whole run on the same database, from the tree of
+commit b5d2274 as `make signoff` now runs it (13 cores, the own checks
+beside it at a lower priority), ended in the same verdict with the same
+figures after 88 min (run record "ECO route: the held route's blind spot,
+and a whole-block route in steps").
 
 Closed by the sign-off command on the final database: design, bench, size,
 structure, coverage, mutants, equivalence, rtl, gatesim, crossings,
@@ -52,8 +56,12 @@ views, and on the RTL the four-state reset and divider phase checks.
 Open, each in `signoff/pending` with its figure and cause: clk_core
 insertion at SS (389.9 ps mean and 423.1 ps at most, against 350 ps), the
 utilization (41.2% against 52%), detailed route memory (43.6 GB against
-40 GB) and the time of `make signoff` (about 6 h 30 to 6 h 50 min by its measured
-stages, against 6 h).
+40 GB) and the time of `make signoff` (about 6 h by its measured stages,
+against 6 h, with no margin). The timing ECO of commit d4371ec, which
+mends most timing misses by threshold-voltage swaps and routes only 30
+nets, has been run by its phases on the clean build (35 min of routing
+against 76 min) but not yet judged by a sign-off run; `make signoff` will
+build the next final database with it.
 
 | Target | Specification | Final database (5218382, ECO of 838565f) |
 |---|---|---|
@@ -88,37 +96,45 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs two lanes side by side. One runs `signoff run signoff/usrx.toml
 --only lock,design,bench,coverage,mutants -j 6`, then the four-state reset
-and divider phase checks. The other runs the flow through global placement
-on 8 threads, then `signoff run --early` on the placed database and the
-floorplan check (utilization, SLVT share, local density, clock reach,
-macros, pins, chains) side by side. A run on a clean clone of commit
-bc202e6 took 31 minutes, most of it in the flow lane's synthesis (4 min)
-and global placement (13 min), with the logic lane done in about 10; the
-early check, which ran before the floorplan check then, took 282 s of it.
-The statement of work asks for the flow through global placement in CI, so
-the placement stays. CI has not been shortened toward the statement of
-work's 20 minutes yet. `make signoff` builds everything from synthesis to GDS
+and divider phase checks. The other runs the flow to the first global
+placement on 8 threads, whose scan chains are stitched, then `signoff run
+--early` on that database beside the rest of placement and the floorplan
+check (utilization, SLVT share, local density, clock reach, macros, pins,
+chains) on the placed database. A run on a clean clone of commit d4371ec,
+with an empty HOME, took 27 minutes on a machine that also ran an 8-core
+sign-off check; a run of commit bc202e6, with the early check after
+placement, had taken 31 minutes alone, most of it in synthesis (4 min) and
+global placement (13 min). The statement of work asks for the flow through
+global placement in CI, so the placement stays, and CI still misses the
+statement of work's 20 minutes. `make signoff` builds everything from synthesis to GDS
 on 14 threads (`make finish`: placement, the clock tree, hold repair in one
 session per corner, global route with its repair at SS, detailed route on
 jemalloc, fill and GDS), runs the timing ECO on the routed database (`make
-eco`: repeaters on long SRAM clock branches, setup and hold repair at SS,
-hold repair at FF, each in a session of one corner, then routing of the
-changed nets and the ECO's own final report, without the drop analysis, and
-GDS), then the whole `signoff run signoff/usrx.toml -D variant=eco -j 10
---record` and, side by side with it, the project's own checks on the ECO's
-database: four-state reset, divider phase, scan flush, the floorplan check,
+eco`: repeaters on long SRAM clock branches; threshold-voltage swaps for
+hold at FF and for setup and hold at SS, which keep each cell's footprint
+and pins and so need no routing; setup and hold repair at SS and hold
+repair at FF for what the swaps leave, each in a session of one corner;
+routing of the changed nets with the router in single steps, skipped when
+nothing changed; and the ECO's own final report, without the drop
+analysis, and GDS), then the whole `signoff run signoff/usrx.toml -D
+variant=eco -j 13 --record` and, side by side with it at a lower priority,
+the project's own checks on the ECO's database: four-state reset, divider phase, scan flush, the floorplan check,
 the clock report at SS and FF, and the hand-off views (`make views`: GDS,
 LEF, a timing model per corner at SS, TT and FF, netlist, SPEF and a
 stand-alone SDC per mode in `build/views`, read back by `make check-views`).
-It fails when any of them fails. It has not yet run end to end from a clean
-checkout. Other targets: `make cases` (regenerates
+It fails when any of them fails, so it fails today on the clock report's
+one listed miss (clk_core insertion at SS). It has not yet run end to end
+from a clean checkout. Other targets: `make cases` (regenerates
 `tests/cases/` from the model; the generated files are committed), `make
 synth`, `make place`, `make cts` and `make cts-hold`, `make global-route`,
 `make early`, `make check-floorplan`, `make four-state-reset`, `make
 divider-phase`, `make scan-flush`, `make clock-report` (on any database,
 `CLOCK_DB=`), `make ir-compare` (the flow's drop analysis against the last
-sign-off run's, pin by pin), `make eco-route-held` (a trial of a shorter
-ECO route, see the run record "ECO route with the unchanged nets held"),
+sign-off run's, pin by pin), `make eco-route-held` (a trial that routes the
+ECO's changed nets with every other net held as special wiring, checks the
+result and routes the nets it names again; it does not converge, see the
+run records "ECO route with the unchanged nets held" and "ECO route: the
+held route's blind spot, and a whole-block route in steps"),
 `make cts-variant` and `make route-trial`. `VARIANT=` runs
 the flow's targets in a variant folder of the build. The trunk segment
 measurement behind the clock budget is `scripts/trunk_segment.tcl`, and
