@@ -232,6 +232,16 @@ if {$::env(USRX_HOLD_DELAY_CELLS)} {
 # miss, and hold gets the same rounds as at FF, less any swap that would
 # leave the cell's setup slack short of the setup margin. The repair phases
 # after mend what is left.
+#
+# A path's pins begin at the clock source, through the clock tree to the
+# launching register, so the clock network's buffers, gates and dividers are
+# kept out: a slower flavour there delays every register behind it (the
+# clean run of commit 1c32993 swapped them and read 515.7 ps of clk_core
+# insertion at SS against 422.6 before the ECO).
+proc data_driver {pin} {
+    return [expr {![$pin is_top_level_port] && [$pin is_driver] && ![sta::is_clock $pin]}]
+}
+
 proc slower_swaps {margin {setup_margin ""}} {
     set swaps {}
     for {set round 1} {$round <= 6} {incr round} {
@@ -240,7 +250,7 @@ proc slower_swaps {margin {setup_margin ""}} {
         set drivers [dict create]
         foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
             foreach pin [[$path_end path] pins] {
-                if {![$pin is_top_level_port] && [$pin is_driver]} {
+                if {[data_driver $pin]} {
                     dict set drivers [get_full_name $pin] 1
                 }
             }
@@ -279,7 +289,7 @@ proc faster_swaps {margin} {
         set count 0
         foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
             foreach pin [[$path_end path] pins] {
-                if {[$pin is_top_level_port] || ![$pin is_driver]} {
+                if {![data_driver $pin]} {
                     continue
                 }
                 set inst [sta::sta_to_db_inst [$pin instance]]
@@ -325,7 +335,7 @@ if {$phase eq "vt_slow"} {
         set count 0
         foreach path_end [find_timing_paths -path_delay max -slack_max $::env(USRX_ECO_SETUP_MARGIN) -group_path_count 5000 -endpoint_path_count 1] {
             foreach pin [[$path_end path] pins] {
-                if {[$pin is_top_level_port] || ![$pin is_driver]} {
+                if {![data_driver $pin]} {
                     continue
                 }
                 set inst [sta::sta_to_db_inst [$pin instance]]
