@@ -395,3 +395,25 @@ from the run on, with the thread count.
      - 
      - swaps at FF and SS 8 min each and repairs 5.3 and 5.2 min (2 threads, beside a sign-off run); route 35.3 min, 43.8 GB (14 threads)
      - ECO route: the held route's blind spot, and a whole-block route in steps
+   * - make signoff from a clean checkout (base, eco)
+     - 1c32993
+     - sign-off: SIGNOFF FAIL, port register skew (ECO swapped clock buffers)
+     - +0.0099 (sign-off, SS)
+     - 0
+     - +0.0021 (sign-off, FF)
+     - 
+     - 0 (sign-off routing, drc, lvs)
+     - 
+     - 2 h 32 min in all, largest process 44.8 GB (14 threads; sign-off 13 cores); synthesis 2.1 min 1.2 GB, floorplan 1.4 min, placement 9.0 min 2.9 GB, tree 4.3 min 3.3 GB, hold 3.0 min, global route 8.6 min 4.3 GB, detailed route 47.0 min 44.7 GB, fill and GDS 3.2 min, ECO 35 min (route 22.8 min, 43.7 GB), sign-off 39.2 min
+     - make signoff from a clean checkout
+   * - timing ECO of 014a08f and sign-off on the clean checkout's routed database (eco)
+     - 014a08f (ECO, sign-off tree), 1c32993 (flow to the routed database)
+     - sign-off: SIGNOFF PASS
+     - +0.0084 (sign-off, SS)
+     - 0
+     - +0.0021 (sign-off, FF)
+     - 
+     - 0 (sign-off routing, drc, lvs)
+     - 48,867
+     - ECO 34 min (route of 140 nets 23 min, 43.8 GB), sign-off 38.4 min on 13 cores with the own checks beside it
+     - make signoff from a clean checkout

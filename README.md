@@ -21,26 +21,22 @@ frozen (run record "RTL freeze"), with the core at 689.04 x 172.26 um.
 ## Targets and results
 
 The design is not signed off. The sign-off command gives SIGNOFF PASS at
-`usrx` on the final database, but three of the project's own targets and
-the run time of `make signoff` are missed, and `make signoff` has not yet
-run end to end from a clean checkout. Version 1.0 is not released.
+`usrx` on the final database, but three of the project's own targets are
+missed (listed below and in `signoff/pending`). Version 1.0 is not released.
 
-The final database is the timing ECO (tree of commit 838565f) on a clean
-build of commit 5218382 (variant base, synthesis to GDS in 3 h 25 min on 14
-threads), run record "Clean build with repeated SRAM clock branches". The
-RTL is unchanged since 4329eaa and the bench since b704f73. The whole
-sign-off run `signoff run signoff/usrx.toml -D variant=eco -j 10 --record`
-on it, run from the tree of commit 2634161 with the two pending rows
-removed as commit 15fce35 holds them, ended in `SIGNOFF PASS usrx: 28
-passed` after 104 min. A first run from the tree of commit 2634161 had
-failed only on the pending rows of slack and slew, which had nothing left
-under them and were then removed (run record "Sign-off of the timing ECO's
-database"). `runs/signoff.csv` holds the second run's figures, which equal
-the first's. A third whole run on the same database, from the tree of
-commit b5d2274 as `make signoff` now runs it (13 cores, the own checks
-beside it at a lower priority), ended in the same verdict with the same
-figures after 88 min (run record "ECO route: the held route's blind spot,
-and a whole-block route in steps").
+The final database is a clean build of commit 1c32993 (variant base, from
+`make signoff` on a fresh clone with an empty build folder) with the timing
+ECO of commit 014a08f (variant eco), run record "make signoff from a clean
+checkout". That run of the whole `make signoff` at commit 1c32993 took
+2 h 32 min on 14 threads (sign-off on 13 cores) and ended in SIGNOFF FAIL on
+one item, port register skew (56.2 ps against 50 ps), because the ECO's
+threshold-voltage swaps had slowed clock buffers; commit 014a08f keeps the
+swaps to the data path. Its ECO (34 min) and the sign-off tail of `make
+signoff` were then run again on the same routed database and ended in
+`SIGNOFF PASS usrx: 27 passed`; `runs/signoff.csv` holds that run's figures
+and the table below quotes it. The whole of `make signoff` at commit 014a08f
+has not been timed in one piece; by its parts it is the same 2 h 32 min.
+The RTL is unchanged since 4329eaa and the bench since b704f73.
 
 Closed by the sign-off command on the final database: design, bench, size,
 structure, coverage, mutants, equivalence, rtl, gatesim, crossings,
@@ -54,36 +50,32 @@ check), the scan flush of all 24 chains and the read-back of the hand-off
 views, and on the RTL the four-state reset and divider phase checks.
 
 Open, each in `signoff/pending` with its figure and cause: clk_core
-insertion at SS (389.9 ps mean and 423.1 ps at most, against 350 ps), the
-utilization (41.2% against 52%), detailed route memory (43.6 GB against
-40 GB) and the time of `make signoff` (about 6 h by its measured stages,
-against 6 h, with no margin). The timing ECO of commit d4371ec, which
-mends most timing misses by threshold-voltage swaps and routes only 30
-nets, has been run by its phases on the clean build (35 min of routing
-against 76 min) but not yet judged by a sign-off run; `make signoff` will
-build the next final database with it.
+insertion at SS (390.1 ps mean and 423.8 ps at most, against 350 ps), the
+utilization (41.1% against 52%) and detailed route memory (44.7 GB, and
+43.8 GB in the ECO's route, against 40 GB). `make signoff` exits with an
+error on the clock report's listed miss.
 
-| Target | Specification | Final database (5218382, ECO of 838565f) |
+| Target | Specification | Final database (clean build of 1c32993, ECO of 014a08f) |
 |---|---|---|
 | Throughput | 819.0 M subcarriers/s | 819.2 on the bench (16 of 16 runs on the RTL); gatesim 24 of 24 on the synthesized and the final netlist (sign-off) |
-| Setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | +9.8 ps (func, SS); +273.2 ps at TT, +347.1 ps at FF; shift mode +4.078 ns (sign-off slack) |
+| Setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | +8.4 ps (func, SS); +271.1 ps at TT, +347.2 ps at FF; shift mode +4.077 ns (sign-off slack) |
 | Hold at SS, TT and FF | slack >= 0 | +10.4 ps at SS, +6.4 ps at TT, +2.1 ps at FF, the same in shift mode (sign-off slack) |
 | Slew and capacitance | Liberty's 320 ps and 23.04 fF | worst 314 ps at SS, 262 ps at TT, 266 ps at FF; worst 14.3 fF (sign-off electrical) |
 | Clock pin slew | 60 ps at TT | 47.4 ps on 31,116 register clock pins (sign-off clocks) |
-| Port register skew | 50 ps | 37.1 ps on 91 clk_core port registers at SS (sign-off clocks) |
-| Cells | 100,000 planned ceiling | 119,762 synthesized (sign-off size); 129,438 standard cells on the routed database, fill and taps aside (floorplan check) |
+| Port register skew | 50 ps | 36.5 ps on 91 clk_core port registers at SS (sign-off clocks) |
+| Cells | 100,000 planned ceiling | 119,762 synthesized (sign-off size); 129,151 standard cells on the routed database, fill and taps aside (floorplan check) |
 | SLVT share | at most 32% | 6.0% of cells (floorplan check) |
 | Outline | 4:1, long edges north and south | die 691.20 x 174.42 um, core 689.04 x 172.26 um, fixed at RTL freeze |
-| Starting utilization | 52% | 41.2% (miss: the upright estimate table sets the height; floorplan check) |
+| Starting utilization | 52% | 41.1% (miss: the upright estimate table sets the height; floorplan check) |
 | Local density | 70% in any 20 x 20 um window | worst 68.6%, no window over (floorplan check) |
-| Insertion delay | 350 ps core, 420 ps divided | clk_core 389.9 mean, 423.1 max at SS (miss), 285.8 max at FF; divided 402.3 and 398.8 max at SS (clock report, extracted) |
+| Insertion delay | 350 ps core, 420 ps divided | clk_core 390.1 mean, 423.8 max at SS (miss), 286.6 max at FF; divided 401.6 and 398.0 max at SS (clock report, extracted) |
 | Skew | 80 ps in each domain | clk_core 73.9 at SS, 62.0 at FF; clk_half 44.4, clk_qtr 30.9, pclk 15.9 at SS (clock report) |
 | Root-to-divided mismatch | 80 ps at every crossing register, SS and FF | 41.3 and 34.0 ps at SS, 32.9 and 28.6 ps at FF (clock report) |
-| SRAM clock advance | SRAMs ahead of their write registers (review row R2) | SRAM arrivals 296.5 to 354.7 ps at SS against a register mean of 389.9 ps (clock report) |
+| SRAM clock advance | SRAMs ahead of their write registers (review row R2) | SRAM arrivals before the ECO 296.1 to 355.2 ps at SS against a register mean of 389.0 ps (clock report) |
 | Scan | chains of about 1,500 flops at most | 23 chains of 1,348 or 1,349 flops and one of 92, chain 0 the pclk flops; flush of every chain passes (scan flush) |
-| Power | reported on the workload | 83.1 mW at TT, 27.5 mW of it the SRAMs' estimates (sign-off power) |
+| Power | reported on the workload | 83.1 mW at TT, 53.2 mW of it the SRAMs' estimates (sign-off power) |
 | Static IR drop | 2.5% per rail | 1.22% (8.5 mV), fed at the M9 pins (sign-off ir); the flow's own analysis matches it pin by pin with the same inputs (run record "IR drop: the flow's analysis against sign-off's") |
-| Routing | signals M1 to M7, power M8 and M9; detailed route under 40 GB | no violation, DRC and LVS clean (sign-off); detailed route 2 h 18 min on 14 threads, peak 43.6 GB (miss) |
+| Routing | signals M1 to M7, power M8 and M9; detailed route under 40 GB | no violation, DRC and LVS clean (sign-off); detailed route 47 min on 14 threads, peak 44.7 GB (miss) |
 | Coverage | 90% of lines and branches | 98.7% and 98.4% (sign-off coverage) |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (sign-off mutants) |
 | Hand-off views | read back against the block | pins, LEF and SDC checks pass; three timing models within 0.001 ps of the block's STA on 1,134 arcs each (make views) |
@@ -123,8 +115,8 @@ the clock report at SS and FF, and the hand-off views (`make views`: GDS,
 LEF, a timing model per corner at SS, TT and FF, netlist, SPEF and a
 stand-alone SDC per mode in `build/views`, read back by `make check-views`).
 It fails when any of them fails, so it fails today on the clock report's
-one listed miss (clk_core insertion at SS). It has not yet run end to end
-from a clean checkout. Other targets: `make cases` (regenerates
+one listed miss (clk_core insertion at SS); from a clean checkout it took
+2 h 32 min (run record "make signoff from a clean checkout"). Other targets: `make cases` (regenerates
 `tests/cases/` from the model; the generated files are committed), `make
 synth`, `make place`, `make cts` and `make cts-hold`, `make global-route`,
 `make early`, `make check-floorplan`, `make four-state-reset`, `make
