@@ -414,6 +414,6 @@ from the run on, with the thread count.
      - +0.0021 (sign-off, FF)
      - 
      - 0 (sign-off routing, drc, lvs)
-     - 48,867
+     - 48,493
      - ECO 34 min (route of 140 nets 23 min, 43.8 GB), sign-off 38.4 min on 13 cores with the own checks beside it
      - make signoff from a clean checkout
