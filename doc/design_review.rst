@@ -321,11 +321,13 @@ and clock report. Each row gives the failing case from those reports.
        then 41 markers). The ECO now mends most misses by threshold-voltage
        swaps, which need no routing, and runs the router in single steps: on
        the clean build 30 nets were left to route, in 35 min against 76.
-       That brings make signoff to about 6 h by its measured stages, with
-       no margin; it is listed until one run has measured it.
+       A clean checkout of commit 1c32993 then ran the whole make signoff
+       in 2 h 32 min on another machine of the same kind (detailed route 47
+       min at 44.7 GB); the time is met, the memory is still listed.
      - run table; run records "Sign-off of the timing ECO's database",
-       "ECO route with the unchanged nets held" and "ECO route: the held
-       route's blind spot, and a whole-block route in steps"
+       "ECO route with the unchanged nets held", "ECO route: the held
+       route's blind spot, and a whole-block route in steps" and "make
+       signoff from a clean checkout"
    * - P7
      - A mutant that delays admission of lookups and APB operations by one
        cycle after every record push survives; the specification gave no
@@ -342,6 +344,22 @@ and clock report. Each row gives the failing case from those reports.
        the core as in reset after the core reset ends, so the other runs
        keep the pclk phase at which ``core_reset`` passes; that is listed.
      - bench run ``apb_latency``; mutants check
+   * - P8
+     - The timing ECO's threshold-voltage swaps took every driver on a short
+       hold path, and a path's pins begin at the clock source, so clock
+       buffers and gates on the launching side took the slower flavour. Its
+       trial was judged by the slack, electrical and LVS checks only.
+     - serious
+     - The clean run of make signoff at commit 1c32993 read clk_core
+       insertion of 515.7 ps at most at SS (422.6 before the ECO), skew of
+       124.7 ps, and failed sign-off's port register skew (56.2 ps against
+       50). Commit 014a08f leaves every driver that the timer counts as
+       clock network alone; its ECO on the same routed database reads 423.8
+       ps and 73.8 ps, and the whole sign-off run passes. A trial of an ECO
+       is now judged by the whole sign-off run and the clock report, not by
+       a partial run.
+     - run record "make signoff from a clean checkout"; clocks check;
+       clock report
 
 Review of the floorplan and clock redesign
 ------------------------------------------
