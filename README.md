@@ -92,13 +92,11 @@ and divider phase checks. The other runs the flow to the first global
 placement on 8 threads, whose scan chains are stitched, then `signoff run
 --early` on that database beside the rest of placement and the floorplan
 check (utilization, SLVT share, local density, clock reach, macros, pins,
-chains) on the placed database. A run on a clean clone of commit d4371ec,
-with an empty HOME, took 27 minutes on a machine that also ran an 8-core
-sign-off check; a run of commit bc202e6, with the early check after
-placement, had taken 31 minutes alone, most of it in synthesis (4 min) and
-global placement (13 min). The statement of work asks for the flow through
-global placement in CI, so the placement stays, and CI still misses the
-statement of work's 20 minutes. `make signoff` builds everything from synthesis to GDS
+chains) on the placed database. A run on a clean clone of commit c5de07a,
+with an empty HOME, took 11 minutes on an otherwise idle machine of the
+kind that ran the run record "make signoff from a clean checkout"; on the
+slower machine of the earlier records, a clean clone of commit d4371ec took
+27 minutes while an 8-core sign-off check shared it. `make signoff` builds everything from synthesis to GDS
 on 14 threads (`make finish`: placement, the clock tree, hold repair in one
 session per corner, global route with its repair at SS, detailed route on
 jemalloc, fill and GDS), runs the timing ECO on the routed database (`make
