@@ -323,7 +323,10 @@ and clock report. Each row gives the failing case from those reports.
        the clean build 30 nets were left to route, in 35 min against 76.
        A clean checkout of commit 1c32993 then ran the whole make signoff
        in 2 h 32 min on another machine of the same kind (detailed route 47
-       min at 44.7 GB); the time is met, the memory is still listed.
+       min at 44.7 GB); the time is met, the memory is still listed. A
+       clean checkout of commit afe7893, the released flow, ran it in
+       2 h 44 min and ended in SIGNOFF PASS (detailed route 50.5 min at
+       44.7 GB, the ECO's route 43.8 GB).
      - run table; run records "Sign-off of the timing ECO's database",
        "ECO route with the unchanged nets held", "ECO route: the held
        route's blind spot, and a whole-block route in steps" and "make
@@ -355,7 +358,9 @@ and clock report. Each row gives the failing case from those reports.
        124.7 ps, and failed sign-off's port register skew (56.2 ps against
        50). Commit 014a08f leaves every driver that the timer counts as
        clock network alone; its ECO on the same routed database reads 423.8
-       ps and 73.8 ps, and the whole sign-off run passes. A trial of an ECO
+       ps and 73.8 ps, and the whole sign-off run passes; the whole make
+       signoff from a clean checkout of commit afe7893 reads 423.7 ps and
+       73.8 ps and passes sign-off. A trial of an ECO
        is now judged by the whole sign-off run and the clock report, not by
        a partial run.
      - run record "make signoff from a clean checkout"; clocks check;

@@ -8,8 +8,8 @@ and the asynchronous APB clock pclk), one supply pair on M9 and 448 signal
 pins. The divided clocks clk_half and clk_qtr are made inside the block and
 never appear at its boundary. Everything below can be taken from the views
 that ``make views`` writes into ``build/views``. The figures come from the
-final database, the timing ECO on the clean build of commit 5218382, and its
-whole sign-off run.
+final database of release 1.0: one run of ``make signoff`` on a clean
+checkout of commit afe7893 (flow, timing ECO and the whole sign-off run).
 
 Views
 -----
@@ -145,12 +145,12 @@ its bumps to these pins must fit in what the chip's budget leaves after that
    * - Figure
      - Value
    * - Block power at TT on the workload
-     - 83.1 mW, of which 27.5 mW are the SRAMs' estimates (estimate)
+     - 83.1 mW, of which 53.2 mW are the SRAMs: 25.7 mW from their typical-only Liberty views and 27.5 mW of added per-macro estimates (estimate)
    * - Static drop inside the block, VDD and VSS
      - 1.18% and 1.22% (8.3 and 8.5 mV), estimate
 
-Both figures count the SRAMs at 3 mW per 256x256, 2 mW for the 2048x39 and
-1.5 mW for the 256x128, which are estimates.
+Both figures add to the SRAMs' Liberty power 3 mW per 256x256, 2 mW for
+the 2048x39 and 1.5 mW for the 256x128, which are estimates.
 
 Clocks
 ------
@@ -164,21 +164,20 @@ Clocks
      - Insertion at FF, min / mean / max
    * - ``clk_core``
      - 1.0 GHz from the chip PLL, also the source of clk_half and clk_qtr
-     - 348.8 / 389.0 / 422.7 ps
-     - 223.3 / 254.3 / 285.3 ps
+     - 350.0 / 390.0 / 423.7 ps
+     - 224.5 / 255.3 / 285.9 ps
    * - ``pclk``
      - 100 MHz APB clock, asynchronous to clk_core
-     - 164.8 / 174.8 / 180.7 ps
-     - 87.2 / 94.0 / 99.1 ps
+     - 164.7 / 174.8 / 180.6 ps
+     - 87.2 / 94.0 / 99.0 ps
 
-The insertion figures come from the clock report on the routed block of
-the clean build of commit 5218382 (variant base) with its extracted
-parasitics, before the timing ECO; the ECO adds hold and slew cells on data
-nets only. The SRAMs clock 35 to 95 ps ahead of the registers' mean at SS by
+The insertion figures come from the clock report on the final database
+(the timing ECO's database of the clean build of commit afe7893) with its
+extracted parasitics; the ECO changes cells on data nets only. The SRAMs clock 35 to 92 ps ahead of the registers' mean at SS by
 design and are not counted.
 
 The specification's targets are 350 ps on clk_core and 420 ps on the divided
-clocks. The routed block misses the clk_core target at SS by 39 ps on the
+clocks. The routed block misses the clk_core target at SS by 40 ps on the
 mean and meets every other one, so the top should balance against the
 figures above rather than the targets. The clock report gives the minimum, mean and maximum over every
 register of a clock. The mean is the figure the top balances against, since

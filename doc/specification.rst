@@ -832,7 +832,8 @@ Each 100 um added to the logic's length adds about 30 ps on the trunk and
 margin, and the first floorplan (670 um) could not meet the budget. The
 tree built on the packed floorplan reads 400 ps at most at SS with
 placement parasitics and 391.7 ps mean, 422.2 ps at most on the routed
-block with extracted ones, because the tree builder's branch levels take 55
+block with extracted ones (390.0 ps mean, 423.7 ps at most on the released
+database), because the tree builder's branch levels take 55
 to 80 ps each where the budget allows about 45, so the budget is not met. The
 divided clocks come through the same distribution and a divider gate copy in
 place of a leaf buffer, so their insertion equals clk_core's within the few

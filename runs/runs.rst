@@ -417,3 +417,14 @@ from the run on, with the thread count.
      - 48,493
      - ECO 34 min (route of 140 nets 23 min, 43.8 GB), sign-off 38.4 min on 13 cores with the own checks beside it
      - make signoff from a clean checkout
+   * - make signoff from a clean checkout, released flow (base, eco)
+     - afe7893 (design and flow of 014a08f)
+     - sign-off: SIGNOFF PASS
+     - +0.0084 (sign-off, SS)
+     - 0
+     - +0.0021 (sign-off, FF)
+     - 
+     - 0 (sign-off routing, drc, lvs)
+     - 48,493
+     - 2 h 44 min in all, largest process 44.9 GB (14 threads; sign-off 13 cores); synthesis 2.1 min 1.2 GB, floorplan 1.5 min 1.4 GB, placement 9.0 min 2.9 GB, tree 4.6 min 3.3 GB, hold 3.4 min, global route 9.6 min 4.3 GB, detailed route 50.5 min 44.7 GB, fill and GDS 3.5 min 4.2 GB, ECO 35.4 min (route 24.1 min, 43.8 GB), sign-off 43.9 min
+     - make signoff from a clean checkout

@@ -12,7 +12,7 @@ about 120,000 cells and ten SRAMs.
 ![Routing of the final block, M3 to M7: the logic and the symbol buffers (under the M6 routes, purple) in the western 430 um, the user and estimate tables with the estimator column between them, and in the east only the power grid's straps over decap and filler](doc/images/usrx_routed.png)
 
 The picture shows M3 to M7 of the final block (the timing ECO's database of
-the clean build, variant eco), 691 x 174 um, drawn from its GDS by
+the clean build of commit afe7893, variant eco), 691 x 174 um, drawn from its GDS by
 `scripts/layout_render.py`; `doc/images/usrx_placed.png` shows the cells of
 an earlier placement (variant s2) by unit. The block is flat, a single
 hardened level, so flat timing across a hierarchy does not apply. The RTL is
@@ -20,46 +20,58 @@ frozen (run record "RTL freeze"), with the core at 689.04 x 172.26 um.
 
 ## Targets and results
 
-The design is not signed off. The sign-off command gives SIGNOFF PASS at
-`usrx` on the final database, but three of the project's own targets are
-missed (listed below and in `signoff/pending`). Version 1.0 is not released.
+**Version 1.0.** This release is the design and flow of commit afe7893
+(design, constraints and flow unchanged since commit 014a08f; later commits
+change documentation only). The design is not signed off in full: the
+sign-off command gives `SIGNOFF PASS usrx: 27 passed` on the final database,
+but three of the project's own targets stay open, each listed below and in
+`signoff/pending` with its best figure and cause.
 
-The final database is a clean build of commit 1c32993 (variant base, from
-`make signoff` on a fresh clone with an empty build folder) with the timing
-ECO of commit 014a08f (variant eco), run record "make signoff from a clean
-checkout". That run of the whole `make signoff` at commit 1c32993 took
-2 h 32 min on 14 threads (sign-off on 13 cores) and ended in SIGNOFF FAIL on
-one item, port register skew (56.2 ps against 50 ps), because the ECO's
-threshold-voltage swaps had slowed clock buffers; commit 014a08f keeps the
-swaps to the data path. Its ECO (34 min) and the sign-off tail of `make
-signoff` were then run again on the same routed database and ended in
-`SIGNOFF PASS usrx: 27 passed`; `runs/signoff.csv` holds that run's figures
-and the table below quotes it. The whole of `make signoff` at commit 014a08f
-has not been timed in one piece; by its parts it is the same 2 h 32 min.
+The figures come from one run of `make signoff` on a fresh clone of commit
+afe7893 with an empty build folder (run record "make signoff from a clean
+checkout", run 3): synthesis to GDS (variant base), the timing ECO on the
+routed database (variant eco), the whole sign-off run and the own checks. It
+ran end to end in 2 h 44 min with 14 threads (sign-off on 13 cores), largest
+process 44.9 GB, and ended in `SIGNOFF PASS usrx: 27 passed`;
+`runs/signoff.csv` holds that run's figures and the table below quotes it.
 The RTL is unchanged since 4329eaa and the bench since b704f73.
 
 Closed by the sign-off command on the final database: design, bench, size,
 structure, coverage, mutants, equivalence, rtl, gatesim, crossings,
 placement, grid, macros, power, IR drop, routing, DRC, LVS, the constraint
 checks, corners, parasitics, setup and hold in both modes at SS, TT and FF,
-slew and capacitance, clock pin slew and port register skew. Closed by the
-project's own checks on the same database: skew in every domain, the
-divided clocks' insertion, the root-to-divided mismatch at SS and FF (clock
-report), local density, SLVT share, clock reach, pins and chains (floorplan
-check), the scan flush of all 24 chains and the read-back of the hand-off
-views, and on the RTL the four-state reset and divider phase checks.
+slew and capacitance, clock pin slew and port register skew (the lock
+comparison, which the clone outside the working folder could not make,
+passed in the working checkout with `signoff run --only lock`). Closed by
+the project's own checks in the same run: skew in every domain, the divided
+clocks' insertion, the root-to-divided mismatch at SS and FF (clock report),
+local density, SLVT share, clock reach, pins and chains (floorplan check),
+the scan flush of all 24 chains and the read-back of the hand-off views, and
+on the RTL the four-state reset and divider phase checks.
 
-Open, each in `signoff/pending` with its figure and cause: clk_core
-insertion at SS (390.1 ps mean and 423.8 ps at most, against 350 ps), the
-utilization (41.1% against 52%) and detailed route memory (44.7 GB, and
-43.8 GB in the ECO's route, against 40 GB). `make signoff` exits with an
-error on the clock report's listed miss.
+Open, each in `signoff/pending`, after three or more recorded attempts:
 
-| Target | Specification | Final database (clean build of 1c32993, ECO of 014a08f) |
+- clk_core insertion delay at SS: 390.0 ps mean and 423.7 ps at most
+  against 350 ps (285.9 ps at FF). The tree builder's branch levels cost
+  55 to 80 ps each at SS over the 495 um reach from the clock pin; three
+  attempts at the clock tree step gained no more than 25 ps on the maximum.
+  The top must balance against the figures in the integration notes.
+- Utilization: 41.1% of the core against 52%. The upright estimate table
+  (166.6 um) sets the core height, and nothing is added to the logic to
+  reach the target.
+- Detailed route memory: 44.7 GB in the detailed route and 43.8 GB in the
+  ECO's route, against 40 GB. The router's memory rises within each batch
+  of its workers, whatever the thread count, and it has no option for the
+  batch size; routing the ECO's nets with the rest held as special wiring
+  stayed at 16.9 GB but did not come clean.
+
+`make signoff` exits with an error on the clock report's listed miss.
+
+| Target | Specification | Final database (make signoff on a clean clone of afe7893) |
 |---|---|---|
 | Throughput | 819.0 M subcarriers/s | 819.2 on the bench (16 of 16 runs on the RTL); gatesim 24 of 24 on the synthesized and the final netlist (sign-off) |
-| Setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | +8.4 ps (func, SS); +271.1 ps at TT, +347.2 ps at FF; shift mode +4.077 ns (sign-off slack) |
-| Hold at SS, TT and FF | slack >= 0 | +10.4 ps at SS, +6.4 ps at TT, +2.1 ps at FF, the same in shift mode (sign-off slack) |
+| Setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | +8.4 ps (func, SS); +270.8 ps at TT, +347.2 ps at FF; shift mode +4.077 ns (sign-off slack) |
+| Hold at SS, TT and FF | slack >= 0 | +10.2 ps at SS, +6.4 ps at TT, +2.1 ps at FF, the same in shift mode (sign-off slack) |
 | Slew and capacitance | Liberty's 320 ps and 23.04 fF | worst 314 ps at SS, 262 ps at TT, 266 ps at FF; worst 14.3 fF (sign-off electrical) |
 | Clock pin slew | 60 ps at TT | 47.4 ps on 31,116 register clock pins (sign-off clocks) |
 | Port register skew | 50 ps | 36.5 ps on 91 clk_core port registers at SS (sign-off clocks) |
@@ -68,14 +80,14 @@ error on the clock report's listed miss.
 | Outline | 4:1, long edges north and south | die 691.20 x 174.42 um, core 689.04 x 172.26 um, fixed at RTL freeze |
 | Starting utilization | 52% | 41.1% (miss: the upright estimate table sets the height; floorplan check) |
 | Local density | 70% in any 20 x 20 um window | worst 68.6%, no window over (floorplan check) |
-| Insertion delay | 350 ps core, 420 ps divided | clk_core 390.1 mean, 423.8 max at SS (miss), 286.6 max at FF; divided 401.6 and 398.0 max at SS (clock report, extracted) |
-| Skew | 80 ps in each domain | clk_core 73.9 at SS, 62.0 at FF; clk_half 44.4, clk_qtr 30.9, pclk 15.9 at SS (clock report) |
+| Insertion delay | 350 ps core, 420 ps divided | clk_core 390.0 mean, 423.7 max at SS (miss), 285.9 max at FF; divided 401.5 and 397.9 max at SS (clock report, extracted) |
+| Skew | 80 ps in each domain | clk_core 73.8 at SS, 61.5 at FF; clk_half 44.4, clk_qtr 30.9, pclk 15.9 at SS (clock report) |
 | Root-to-divided mismatch | 80 ps at every crossing register, SS and FF | 41.3 and 34.0 ps at SS, 32.9 and 28.6 ps at FF (clock report) |
-| SRAM clock advance | SRAMs ahead of their write registers (review row R2) | SRAM arrivals before the ECO 296.1 to 355.2 ps at SS against a register mean of 389.0 ps (clock report) |
+| SRAM clock advance | SRAMs ahead of their write registers (review row R2) | SRAM arrivals 298.0 to 354.8 ps at SS against a register mean of 390.0 ps (clock report) |
 | Scan | chains of about 1,500 flops at most | 23 chains of 1,348 or 1,349 flops and one of 92, chain 0 the pclk flops; flush of every chain passes (scan flush) |
-| Power | reported on the workload | 83.1 mW at TT, 53.2 mW of it the SRAMs' estimates (sign-off power) |
+| Power | reported on the workload | 83.1 mW at TT, 53.2 mW of it the SRAMs, estimates: 25.7 mW from their Liberty views and 27.5 mW of added per-macro figures (sign-off power) |
 | Static IR drop | 2.5% per rail | 1.22% (8.5 mV), fed at the M9 pins (sign-off ir); the flow's own analysis matches it pin by pin with the same inputs (run record "IR drop: the flow's analysis against sign-off's") |
-| Routing | signals M1 to M7, power M8 and M9; detailed route under 40 GB | no violation, DRC and LVS clean (sign-off); detailed route 47 min on 14 threads, peak 44.7 GB (miss) |
+| Routing | signals M1 to M7, power M8 and M9; detailed route under 40 GB | no violation, DRC and LVS clean (sign-off); detailed route 50.5 min on 14 threads, peak 44.7 GB (miss) |
 | Coverage | 90% of lines and branches | 98.7% and 98.4% (sign-off coverage) |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (sign-off mutants) |
 | Hand-off views | read back against the block | pins, LEF and SDC checks pass; three timing models within 0.001 ps of the block's STA on 1,134 arcs each (make views) |
@@ -113,8 +125,8 @@ the clock report at SS and FF, and the hand-off views (`make views`: GDS,
 LEF, a timing model per corner at SS, TT and FF, netlist, SPEF and a
 stand-alone SDC per mode in `build/views`, read back by `make check-views`).
 It fails when any of them fails, so it fails today on the clock report's
-one listed miss (clk_core insertion at SS); from a clean checkout it took
-2 h 32 min (run record "make signoff from a clean checkout"). Other targets: `make cases` (regenerates
+one listed miss (clk_core insertion at SS); from a clean checkout of commit
+afe7893 it took 2 h 44 min (run record "make signoff from a clean checkout"). Other targets: `make cases` (regenerates
 `tests/cases/` from the model; the generated files are committed), `make
 synth`, `make place`, `make cts` and `make cts-hold`, `make global-route`,
 `make early`, `make check-floorplan`, `make four-state-reset`, `make
