@@ -104,8 +104,8 @@ and divider phase checks. The other runs the flow to the first global
 placement on 8 threads, whose scan chains are stitched, then `signoff run
 --early` on that database beside the rest of placement and the floorplan
 check (utilization, SLVT share, local density, clock reach, macros, pins,
-chains) on the placed database. A run on a clean clone of commit c5de07a,
-with an empty HOME, took 11 minutes on an otherwise idle machine of the
+chains) on the placed database. A run on a clean clone of commit 86cc8c8,
+with an empty HOME, took 12 minutes on an otherwise idle machine of the
 kind that ran the run record "make signoff from a clean checkout"; on the
 slower machine of the earlier records, a clean clone of commit d4371ec took
 27 minutes while an 8-core sign-off check shared it. `make signoff` builds everything from synthesis to GDS
