@@ -836,11 +836,17 @@ Hold repair
 Timing ECO
     The routed block is repaired in place, one corner a session: first any
     SRAM branch still longer than the spacing gets its repeaters, then
-    slew, setup (5 ps margin) and hold (2 ps) at SS, then hold at FF, each
+    slew, setup (5 ps margin) and hold (8 ps) at SS, then hold at FF, each
     on the routed block's extracted parasitics. Only new and resized cells
     move, and only the nets they touch lose their wires. A last session
-    routes those nets again. On the clean build the repair took 3 slew
-    buffers, 2 cell swaps and 5 hold cells at SS and 349 hold cells at FF.
+    routes those nets again, together with every net on the wide-wire rule:
+    the router reads a kept wire at its layer's default width, so a kept
+    160 nm clock wire would get neighbours on the adjacent track. On the
+    clean build of release 1.0 the repair took 3 slew buffers, 2 cell swaps
+    and 5 hold cells at SS and 349 hold cells at FF. The hold margin was
+    2 ps up to commit 9b9cd7d, whose final database missed hold at FF by
+    2.6 ps on an input port path that the ECO's estimate of the changed nets
+    had passed; 8 ps covers that estimate's error.
 
 The insertion budget follows from the stages of the farthest leaf. A chain
 of LVT clock buffers on M7 at double width, estimated at SS, costs 43 to

@@ -46,6 +46,21 @@ if {$phase eq "route"} {
         close $pins
     }
 
+    # Wide-wire nets routed anew
+    # The detailed router reads a kept wire at its layer's default width and
+    # drops the path's rule, so a kept 160 nm clock wire looked 32 nm wide and
+    # the clean run of 9b9cd7d got new M6 wires on the track beside it (four
+    # shorts at sign-off, none seen by the router). Routed in this session,
+    # the rule's nets keep their width and spacing, as in the main route.
+    set wide 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr wide
+        }
+    }
+    puts "ECO route: $wide nets on a non-default rule routed anew"
+
     set open 0
     foreach net [[ord::get_db_block] getNets] {
         if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
