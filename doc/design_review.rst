@@ -692,15 +692,27 @@ or the floorplan check's stay open until a run of this structure ends.
        y 86.7 to 86.8 um), which the router's own checker did not report;
        LVS sees them as one short.
      - serious
-     - Open: the cause has not been read. Listed as clock_wide_short.
-     - sign-off routing and lvs (open)
+     - The shorts come from the ECO's route: on run 6's routed block before
+       the ECO the clock net has only its own wire in that window, and the
+       four nets' M6 wires there were laid by the ECO's route, one 64 nm
+       track from the wide wire's centre line. The detailed router reads a
+       kept wire at its layer's default width (32 nm) and drops the path's
+       rule, so it saw room there. The ECO's route now destroys and routes
+       anew every net on a non-default rule (119 on run 6's database),
+       which the router then routes at the rule's width (commit 5feb1d2).
+     - sign-off routing and lvs (run 7 of the record "make signoff from a
+       clean checkout")
    * - C23
      - Found by sign-off on run 6: hold at FF misses by 2.6 ps on the input
        port fft_q[1] to u_input_stage.port_q[1], after the ECO's fast
        session ended clean on its estimates.
      - moderate
-     - Open. Listed as port_hold_ff.
-     - sign-off slack (open)
+     - The ECO repairs hold against the placement estimate of every net it
+       changed. Its fast session ended at +2.0 ps worst hold on those
+       estimates (2 ps margin), and sign-off read -2.6 ps on the extracted
+       routes, 4.6 ps less. The ECO's hold margin is now 8 ps (commit
+       5feb1d2).
+     - sign-off slack (run 7)
 
 Findings on release 1.0
 -----------------------

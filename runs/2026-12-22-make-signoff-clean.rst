@@ -524,8 +524,7 @@ failed: routing, lvs, slack``:
   160 nm clock net ``clock_node_net_2_3`` and four signal nets at x 207 to
   219 um, y 86.7 to 86.8 um, and LVS fails on the same nets as one short.
   Detailed route and the ECO's route each ended with no violation of their
-  own, so the router's checker did not see these; their cause has not been
-  read yet.
+  own, so the router's checker did not see these (cause below).
 - hold fails at FF by 2.6 ps on one endpoint in both modes, the input port
   ``fft_q[1]`` to ``u_input_stage.port_q[1]``. The ECO's fast session ended
   with no hold miss on its estimates of the changed nets.
@@ -533,6 +532,45 @@ failed: routing, lvs, slack``:
 Release 1.1 was therefore not made from this run, and release 1.0 stays
 the release. The two misses are listed as clock_wide_short and
 port_hold_ff.
+
+Cause of run 6's shorts and hold miss
+-------------------------------------
+
+We read the wires of ``clock_node_net_2_3`` and of the four nets in the
+window x 205 to 221 um, y 86.3 to 87.2 um on run 6's routed block before
+the ECO (variant base) and on the ECO's final database. Before the ECO, the
+clock net's M6 wire (x 204.1 to 236.0 um, y 86.656 to 86.816 um, 160 nm on
+its rule) is the only M6 shape in the window. After the ECO, five M6
+segments of the four nets lie at y 86.784 to 86.816 um, the track 64 nm
+above the wide wire's centre line, inside the wide wire. ``net18467`` and
+``net18468`` are new nets of the ECO's repair; ``_064474_`` and
+``net16110`` were there before the ECO, without M6 in the window, and its
+route laid them anew.
+
+The detailed router builds its view of a kept wire from the path's points
+and takes the layer's default width for each segment: in OpenROAD's
+reader (``io::Parser::updateNetRouting``) the wire's RULE entries are
+skipped. The kept 160 nm wire therefore looked 32 nm wide to the ECO's
+route, which found the next track free and its own check clean. In the
+main detailed route the clock nets are routed in the same session with
+their rule, so the problem only arises where a session keeps wide wires
+and routes other nets beside them. Since commit 5feb1d2 the ECO's route
+destroys the wires of every net on a non-default rule (119 nets on run 6's
+database: 84 distribution nodes, 28 SRAM branch and repeater nets, the
+trunk, its repeater, the root, the SRAM feed, and pclk's two) and routes
+them anew with the changed nets.
+
+The hold miss is an estimate error. The ECO's fast session repairs hold to
+its margin on the placement estimates of the nets it changed, and ended at
++2.0 ps worst hold (2 ps margin, log of the session ``6_0_eco_fast``);
+sign-off read -2.6 ps on the extracted routes. The ECO's hold margin is 8
+ps since commit 5feb1d2.
+
+A trial of the new ECO route on run 6's repaired database was started
+beside run 7 and stopped before its route ended, to leave the memory to
+run 7's detailed route. Its first try stopped on the same two scan enable
+pins as run 6 (DRT-1231), with 300 nets to route (119 of them on the
+rule), so run 7 is the test of the change.
 
 Time of make signoff
 --------------------
