@@ -700,8 +700,8 @@ or the floorplan check's stay open until a run of this structure ends.
        rule, so it saw room there. The ECO's route now destroys and routes
        anew every net on a non-default rule (119 on run 6's database),
        which the router then routes at the rule's width (commit 5feb1d2).
-     - sign-off routing and lvs (run 7 of the record "make signoff from a
-       clean checkout")
+     - sign-off routing and lvs, passed in run 7 of the record "make
+       signoff from a clean checkout" (commit 5feb1d2)
    * - C23
      - Found by sign-off on run 6: hold at FF misses by 2.6 ps on the input
        port fft_q[1] to u_input_stage.port_q[1], after the ECO's fast
@@ -712,7 +712,27 @@ or the floorplan check's stay open until a run of this structure ends.
        estimates (2 ps margin), and sign-off read -2.6 ps on the extracted
        routes, 4.6 ps less. The ECO's hold margin is now 8 ps (commit
        5feb1d2).
-     - sign-off slack (run 7)
+     - sign-off slack: not shown yet, since run 7 missed hold for the
+       reason of C24
+   * - C24
+     - Found by the clock report and sign-off on run 7: the wide nets,
+       routed anew in the ECO's session on that session's own global
+       route, moved 1.3 mm from the 160 nm M6 and M7 wires to narrow M3 to
+       M5. clk_core's latest arrival at SS rose from 326.2 to 350.8 ps and
+       its skew from 72.6 to 93.5 ps (81.0 at FF), after the ECO had
+       repaired timing on the old clock wires: setup -14.3 ps at SS, hold
+       -9.3 ps at FF, clk_core port register skew 50.6 ps.
+     - serious
+     - Partly fixed. The ECO's route gives the wide nets back the main
+       global route's guides after its own global route; on run 7's
+       repaired database that brought clk_core back to 331.1 ps at most
+       and 76.1 ps of skew at SS, with clocks and setup passing at
+       sign-off, but the SRAM branches still came out up to 16 ps late and
+       hold at FF missed by 8.5 ps on 108 symbol buffer write pins (run
+       record "make signoff from a clean checkout", trial eco_t1). Open:
+       the wide nets have to keep their wires through the ECO's route.
+     - clock report and sign-off slack and clocks on the trial eco_t1; a
+       clean make signoff has not been run
 
 Findings on release 1.0
 -----------------------

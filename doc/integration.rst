@@ -277,7 +277,11 @@ for ``llr_ready`` (``-end``).
 The models carry the latest clock to output only, so a hold check at the top
 on the block's outputs uses a figure later than the earliest path. The top
 keeps the difference as hold margin on the LLR, APB, ``div_phase`` and scan
-outputs: at FF it is (figure from the final timing report).
+outputs. ``make check-views`` prints its largest value at each corner. On
+the views of run 7 of the run record "make signoff from a clean checkout"
+(commit 5feb1d2, not the release) it read 18.8 ps at FF, 23.3 ps at TT and
+32.3 ps at SS, each on ``scan_out[22]``; the views of release 1.0 have not
+been read for it.
 
 Alignment and reset
 -------------------

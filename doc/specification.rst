@@ -841,7 +841,14 @@ Timing ECO
     move, and only the nets they touch lose their wires. A last session
     routes those nets again, together with every net on the wide-wire rule:
     the router reads a kept wire at its layer's default width, so a kept
-    160 nm clock wire would get neighbours on the adjacent track. On the
+    160 nm clock wire would get neighbours on the adjacent track. The wide
+    nets keep the main global route's guides: routed on the session's own
+    guides they moved partly to narrow M3 to M5 and added 24.6 ps to
+    clk_core's latest arrival at SS. Even on the main route's guides they
+    come out up to 16 ps later at the SRAMs than the clocks that the
+    repair was made on, which leaves hold misses at FF on the symbol
+    buffers' write pins; the wide wires must instead be kept through the
+    ECO (open, listed as eco_clock_reroute). On the
     clean build of release 1.0 the repair took 3 slew buffers, 2 cell swaps
     and 5 hold cells at SS and 349 hold cells at FF. The hold margin was
     2 ps up to commit 9b9cd7d, whose final database missed hold at FF by

@@ -46,20 +46,32 @@ if {$phase eq "route"} {
         close $pins
     }
 
-    # Wide-wire nets routed anew
+    # Wide-wire nets routed anew on their own guides
     # The detailed router reads a kept wire at its layer's default width and
     # drops the path's rule, so a kept 160 nm clock wire looked 32 nm wide and
     # the clean run of 9b9cd7d got new M6 wires on the track beside it (four
     # shorts at sign-off, none seen by the router). Routed in this session,
     # the rule's nets keep their width and spacing, as in the main route.
-    set wide 0
+    # They keep the main global route's guides too: on this session's new
+    # guides the clean run of 5feb1d2 moved 1.3 mm of them from the wide M6
+    # and M7 wires to narrow M3 to M5 and read 24.6 ps more clk_core
+    # insertion at SS, 20.9 ps more skew.
+    set wide_guides [dict create]
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr wide
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
         }
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+        }
+        if {$guides eq {}} {
+            error "ECO route: wide-wire net [$net getName] has no guides to keep"
+        }
+        dict set wide_guides [$net getName] $guides
+        odb::dbWire_destroy [$net getWire]
     }
-    puts "ECO route: $wide nets on a non-default rule routed anew"
+    puts "ECO route: [dict size $wide_guides] nets on a non-default rule routed anew on their own guides"
 
     set open 0
     foreach net [[ord::get_db_block] getNets] {
@@ -80,6 +92,13 @@ if {$phase eq "route"} {
     append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
     append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
     global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    dict for {name guides} $wide_guides {
+        set net [[ord::get_db_block] findNet $name]
+        $net clearGuides
+        foreach guide $guides {
+            odb::dbGuide_create $net {*}$guide
+        }
+    }
     set route_args $access_args
     append_env_var route_args OR_SEED -or_seed 1
     append_env_var route_args OR_K -or_k 1

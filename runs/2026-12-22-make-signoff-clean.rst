@@ -572,6 +572,119 @@ run 7's detailed route. Its first try stopped on the same two scan enable
 pins as run 6 (DRT-1231), with 300 nets to route (119 of them on the
 rule), so run 7 is the test of the change.
 
+Run 7: commit 5feb1d2, whole make signoff
+-----------------------------------------
+
+A fresh clone of commit 5feb1d2, empty build folder, ``make signoff`` with
+14 threads (sign-off on 13 cores), on the machine of run 6 with its 24 GB
+swap file on. It started at 12:31 UTC and ended at 15:37 UTC, 3 h 05 min
+(``/usr/bin/time``), largest process 44.9 GB, exit status 2. For its first
+half hour a trial of the changed ECO route on run 6's database ran beside
+it on 8 threads, until it was stopped (see the section above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+   * - synthesis, floorplan, placement
+     - 13.5 min in all (global placement 6.7 min)
+     - 2.9 GB
+   * - clock tree
+     - 4.5 min
+     - 3.2 GB
+   * - hold, SS and FF sessions
+     - 1.1 and 1.4 min
+     - 
+   * - global route with repair
+     - 12.4 min
+     - 4.2 GB
+   * - detailed route (0 violations)
+     - 53.6 min
+     - 44.5 GB
+   * - fill, final report and GDS
+     - 3.1 min
+     - 4.1 GB
+   * - ECO phases before the route
+     - 7.5 min
+     - 
+   * - ECO route, try 1 (stopped, DRT-1231) and try 2 (clean)
+     - 11.0 and 31.5 min
+     - 43.8 GB
+   * - ECO final report and GDS
+     - 3 min
+     - 4.3 GB
+   * - sign-off run and own checks side by side
+     - 43 min
+     - 
+
+The ECO's phases up to its route made the same start as run 6 (327 hold
+endpoints at FF, worst -37.1 ps). With the 8 ps hold margin they took
+1,990 threshold-voltage swaps at FF, 33 at SS, 2 buffers and 3 hold cells
+at SS and 294 hold cells at FF, and its fast session ended at +8.0 ps worst
+hold on its estimates. The route then had 709 nets, 119 of them on the
+wide-wire rule; its second try left 2,601 violations after the first step,
+85 after the second and none after the third.
+
+Sign-off ended ``SIGNOFF FAIL usrx (not signed off): 25 passed; failed:
+slack, clocks``. Routing and LVS pass, so run 6's shorts are gone, and DRC
+passes. But the clock tree changed under the ECO's timing:
+
+.. code-block:: text
+
+   clock report, final database      run 6 (9b9cd7d)          run 7 (5feb1d2)
+   clk_core at SS min/mean/max      253.6 / 296.9 / 326.2    257.3 / 310.9 / 350.8 ps (MISS)
+   clk_core skew at SS / FF          72.6 / 58.8              93.5 / 81.0 ps (both MISS)
+   clk_core max at FF                224.5                    250.3 ps
+   mismatch at SS (half, qtr)        34.9 / 26.6              35.4 / 26.0 ps
+   sign-off setup, func SS          +13.2                    -14.3 ps (7 endpoints)
+   sign-off hold, FF                 -2.6 (1 endpoint)         -9.3 ps (107 endpoints)
+   sign-off clk_core port skew, SS   40.1                     50.6 ps (limit 50)
+
+The wide nets, routed anew on this session's own global route, lost 1.3
+mm of their 160 nm M6 and M7 wire (7,121 um on the routed block before the
+ECO, 5,789 um after) and took 1.1 mm more of narrow M3 to M5 (566 um
+before, 1,705 um after). The latest register's path now crosses 41.6 ps of
+wire between the root and its first node (``clock_node_1``), and the ECO's
+timing, made on the old clock wires, no longer holds. The floorplan check
+(40.9%, SLVT 6.2%), four-state reset, divider phase, scan flush and the
+hand-off views pass.
+
+ECO route on the main route's guides, trial on run 7
+----------------------------------------------------
+
+The ECO's route now gives the wide nets back their guides from the main
+global route after its own global route. We ran that route phase alone on
+run 7's repaired database (``6_0_fast``, variant eco_t1 of run 7's clone,
+14 threads, with run 7's two pins without access already listed), then the
+ECO's final report and GDS, the clock report, and ``signoff run --only
+slack,clocks,lvs -D variant=eco_t1`` on 13 cores. The route left 2,272
+violations after its first step, 95 after the second and none after the
+third, in 35 min with the same 43.8 GB peak.
+
+.. code-block:: text
+
+   clock report at SS             before the ECO (run 7)    run 7's ECO     trial eco_t1
+   clk_core min/mean/max         253.6 / 296.9 / 326.3     257.3 / 310.9 / 350.8     255.1 / 300.8 / 331.1 ps
+   clk_core skew at SS / FF       72.7 / 58.8               93.5 / 81.0               76.1 / 64.2 ps
+   SRAM of channel 6 at SS        269.1                     288.3                     285.1 ps
+   wide nets' 160 nm wire         7,121 um                  5,789 um                  6,348 um
+   wide nets' M3 to M5 wire         566 um                  1,705 um                  1,381 um
+
+   sign-off (trial): clocks pass (port register skew 42.7 ps), lvs passes,
+   setup +2.4 ps at SS, hold -8.5 ps at FF on 108 endpoints, the worst
+   buffer_write_data[1656] to the write data of channel 6's symbol buffer;
+   routing, drc and the other checks were not run on the trial.
+
+The clock report passes at SS and FF again, but the router, given the same
+guides, still lays part of the wide nets on narrow M4 and M5 beside the
+ECO's new wires, and the SRAM branches come out up to 16 ps later at SS
+than before the ECO. The symbol buffers' write pins, whose hold the ECO
+repaired against the earlier SRAM clocks, then miss at FF. So the wide
+nets have to keep their wires through the ECO, with the router made to see
+their width, rather than be routed again; that change is not made yet.
+
 Time of make signoff
 --------------------
 

@@ -494,3 +494,14 @@ from the run on, with the thread count.
      - 48,149
      - 3 h 10 min in all, largest process 44.6 GB (14 threads; sign-off 13 cores); synthesis 1.8 min, floorplan 1.5 min, placement 11.0 min 2.9 GB, tree 4.2 min 3.2 GB, hold 2.7 min, global route 9.8 min 4.2 GB, detailed route 55.5 min 44.5 GB, fill and GDS 3.0 min, ECO 55 min (route 12 + 29.5 min, about 43.9 GB), sign-off and own checks 47 min
      - make signoff from a clean checkout
+   * - make signoff from a clean checkout, wide nets routed anew in the ECO (base, eco)
+     - 5feb1d2
+     - sign-off: SIGNOFF FAIL, 25 passed; failed slack, clocks
+     - -0.0143 (sign-off, SS, 7 endpoints)
+     - -0.0620 (sign-off, SS)
+     - -0.0093 (sign-off, FF, 107 endpoints)
+     - 0
+     - 0 (sign-off drc, routing and lvs pass)
+     - 48,170
+     - 3 h 05 min in all, largest process 44.9 GB (14 threads; sign-off 13 cores); detailed route 53.6 min 44.5 GB, ECO route 11.0 + 31.5 min 43.8 GB, sign-off and own checks 43 min
+     - make signoff from a clean checkout

@@ -664,7 +664,7 @@ def session_arcs(name, lines):
         try:
             if words[1] == "input" and len(words) == 8:
                 arcs[tuple(words[1:7])] = float(words[7])
-            elif words[1] == "output" and len(words) == 7:
+            elif words[1] in ("output", "output_early") and len(words) == 7:
                 arcs[tuple(words[1:6])] = float(words[6])
             elif words[1] == "tree" and len(words) == 7:
                 key = tuple(words[1:6])
@@ -805,6 +805,16 @@ def main():
         except ParseError as error:
             failures += report(f"{corner} model against STA", [str(error)])
             continue
+        early = {key[1:]: measured.pop(key) for key in [key for key in measured if key[0] == "output_early"]}
+        spreads = [(measured[("output",) + key] - value, key) for key, value in early.items()
+                   if ("output",) + key in measured]
+        if len(spreads) != len(early) or not spreads:
+            failures += report(f"{corner} earliest clock to output", ["an output has an earliest path without a latest one"
+                                                                      if spreads else "no earliest path at any output"])
+        else:
+            spread, spread_key = max(spreads)
+            print(f"INFO {corner}: latest minus earliest clock to output at most {spread:.3f} ps "
+                  f"({' '.join(spread_key)}), over {len(spreads)} output arcs")
         problems, compared, worst, worst_key = compare_arcs(corner, models[corner][1], measured)
         detail = f"{compared} arcs within {TOLERANCE} ps, largest difference {worst:.3f} ps"
         if worst_key:

@@ -101,28 +101,32 @@ foreach port $data_inputs {
 }
 
 # Registers to outputs
-# The latest arrival at the port after the launching clock edge.
+# The latest arrival at the port after the launching clock edge, which the
+# model holds, and the earliest, which it does not: the top keeps their
+# difference as hold margin.
 foreach port [all_outputs] {
     set name [get_full_name $port]
     set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
-    set delays {}
-    foreach output_edge {rise fall} {
-        set paths [$vertex path_iterator $output_edge max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock_name mark]} {
-                error "$name: cannot read the path tag '[$path tag]'"
+    foreach {min_max label pick} {max output max min output_early min} {
+        set delays {}
+        foreach output_edge {rise fall} {
+            set paths [$vertex path_iterator $output_edge $min_max]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock_name mark]} {
+                    error "$name: cannot read the path tag '[$path tag]'"
+                }
+                set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+                set edge_time [[sta::find_clock $clock_name] time $clock_edge]
+                set key [list [port_of $clock_name] $clock_edge $output_edge]
+                dict lappend delays $key [expr {[$path arrival] - $edge_time}]
             }
-            set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
-            set edge_time [[sta::find_clock $clock_name] time $clock_edge]
-            set key [list [port_of $clock_name] $clock_edge $output_edge]
-            dict lappend delays $key [expr {[$path arrival] - $edge_time}]
+            $paths finish
         }
-        $paths finish
-    }
-    dict for {key values} $delays {
-        lassign $key clock edge output_edge
-        puts "view output $name $clock $edge $output_edge [picoseconds [tcl::mathfunc::max {*}$values]]"
+        dict for {key values} $delays {
+            lassign $key clock edge output_edge
+            puts "view $label $name $clock $edge $output_edge [picoseconds [tcl::mathfunc::$pick {*}$values]]"
+        }
     }
 }
 

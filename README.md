@@ -30,17 +30,28 @@ but three of the project's own targets stay open, each listed below and in
 
 **After 1.0.** Main carries a clk_core distribution of our own in place of
 the tool's tree builder (commit 06e093b; specification, section Clock
-tree), on 160 nm wide M6 and M7 wires (commit 9b9cd7d). A clean `make
-signoff` of commit 9b9cd7d (run record "make signoff from a clean
-checkout", run 6) ran end to end in 3 h 10 min and every own check passes
-on its final database: clk_core at 326.2 ps at most and 296.9 ps mean at
-SS with 72.6 ps of skew, 224.5 ps at most at FF, mismatch 34.9 ps, densest
-window 66.3%. Sign-off on that database gives `SIGNOFF FAIL usrx: 24
-passed; failed: routing, lvs, slack`: DRC now passes, but four M6 shorts
-between one wide clock net and four signal nets fail routing and LVS, and
-one input port path misses hold at FF by 2.6 ps (listed as
-clock_wide_short and port_hold_ff). There is therefore no version 1.1, and
-the figures below stay those of version 1.0, which commit afe7893 builds.
+tree), on 160 nm wide M6 and M7 wires (commit 9b9cd7d). No clean `make
+signoff` of main passes yet (run record "make signoff from a clean
+checkout", runs 6 and 7):
+
+- Commit 9b9cd7d (run 6, 3 h 10 min): every own check passes, clk_core
+  at 326.2 ps at most and 296.9 ps mean at SS with 72.6 ps of skew, but
+  sign-off fails on four M6 shorts beside a wide clock wire and 2.6 ps of
+  hold at FF. The shorts came from the ECO's route, since the router reads
+  a kept wire at its layer's default width.
+- Commit 5feb1d2 (run 7, 3 h 05 min) routes the wide nets again in the
+  ECO: routing, LVS and DRC pass, but the rerouted clock nets lost part of
+  their wide wire, clk_core reads 350.8 ps at most with 93.5 ps of skew
+  at SS, and setup (-14.3 ps), hold at FF (-9.3 ps) and port register skew
+  (50.6 ps) fail.
+- Main after 5feb1d2 keeps the main route's guides for those nets. Tried
+  on run 7's repaired database only (trial eco_t1), clocks and setup pass
+  and the clock report reads 331.1 ps at most, but hold at FF misses by
+  8.5 ps on 108 symbol buffer write pins, whose SRAM clocks came out up to
+  16 ps late. The next change keeps the wide wires through the ECO.
+
+There is therefore no version 1.1, and the figures below stay those of
+version 1.0, which commit afe7893 builds.
 
 The figures come from one run of `make signoff` on a fresh clone of commit
 afe7893 with an empty build folder (run record "make signoff from a clean
@@ -71,7 +82,7 @@ hand-off views, and on the RTL the four-state reset and divider phase
 checks.
 
 Open, each in `signoff/pending`, after three or more recorded attempts
-(the two misses on main after one run):
+(the miss on main after two runs and a trial):
 
 - clk_core insertion delay at SS: 390.0 ps mean and 423.7 ps at most
   against 350 ps (285.9 ps at FF). The tree builder's branch levels cost
@@ -83,11 +94,11 @@ Open, each in `signoff/pending`, after three or more recorded attempts
   yet pass sign-off (run records "Own clock distribution: attempt 4 at
   clk_core insertion" and "Wide clock wires, SRAM branches and the hold
   estimate").
-- On main (commit 9b9cd7d), not in release 1.0: four M6 shorts between
-  the wide clock net clock_node_net_2_3 and signal nets, which fail
-  sign-off's routing and LVS, and one hold miss of 2.6 ps at FF on the
-  input port fft_q[1] (run record "make signoff from a clean checkout",
-  run 6).
+- On main, not in release 1.0: the timing ECO routes the wide clock nets
+  again, which moves the clocks that it repaired against (hold at FF -8.5
+  ps on the trial with the main route's guides; listed as
+  eco_clock_reroute, run record "make signoff from a clean checkout",
+  run 7 and trial eco_t1).
 - Utilization: 41.1% of the core against 52%. The upright estimate table
   (166.6 um) sets the core height, and nothing is added to the logic to
   reach the target.
@@ -195,8 +206,9 @@ LEF, a timing model per corner at SS, TT and FF, netlist, SPEF and a
 stand-alone SDC per mode in `build/views`, read back by `make check-views`).
 It fails when any of them fails: from a clean checkout of commit afe7893
 it failed on the clock report's one listed miss (clk_core insertion at
-SS), and from commit 9b9cd7d on sign-off's routing, LVS and hold at FF
-with every own check passing (3 h 10 min); the afe7893 run took 2 h 44 min (run record "make signoff from a clean checkout"). Other targets: `make cases` (regenerates
+SS), from commit 9b9cd7d on sign-off's routing, LVS and hold at FF
+with every own check passing (3 h 10 min), and from commit 5feb1d2 on
+sign-off's slack and clocks and the clock report (3 h 05 min); the afe7893 run took 2 h 44 min (run record "make signoff from a clean checkout"). Other targets: `make cases` (regenerates
 `tests/cases/` from the model; the generated files are committed), `make
 synth`, `make place`, `make cts` and `make cts-hold`, `make global-route`,
 `make early`, `make check-floorplan`, `make four-state-reset`, `make
