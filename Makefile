@@ -136,7 +136,7 @@ clock-report:
 # decides it (13 of its 18 minutes on this block).
 ECO_RESULTS = $(BUILD_DIR)/results/asap7/usrx/eco
 ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN ?= 8
+ECO_HOLD_MARGIN ?= 5
 ECO_RUN = $(ORFS_ANY) FLOW_VARIANT=eco USRX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	USRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl
 

@@ -279,219 +279,101 @@ dict for {name count} $sized {
     puts "Leaf drivers sized to $name: $count"
 }
 
-# Trunk and distribution
-# The trunk runs from the clk_core pin to the centroid of the leaf drivers,
-# and from there a tree of our own reaches every leaf driver through the same
-# number of buffers. Each node cuts its leaf drivers into as many parts as
-# its level's fan-out (see split_parts), and each part gets a buffer at its
-# centroid. A branch longer than the trunk spacing gets repeaters, so no
-# stage drives more than that length of wire. The buffers are SLVT BUFx16f,
-# or BUFx12f at a last-level node of eight leaf drivers or fewer, because an
-# SLVT stage costs about 26 ps at SS where an LVT one costs 33. The tree
-# builder runs on pclk alone.
-set fanouts $::env(USRX_CLOCK_FANOUTS)
-set vt $::env(USRX_CLOCK_VT)
-set ::upper_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
-set ::last_sizes [list 8 BUFx12f_ASAP7_75t_$vt 1e9 BUFx16f_ASAP7_75t_$vt]
-set ::repeat_length [expr {$::env(USRX_TRUNK_SPACING) * $micron}]
-set ::upper_nets {}
-
-# Macro outlines with their halo, which no clock buffer may overlap
-set halo [expr {round(2.5 * $micron)}]
-set ::keep_out {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend ::keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
+# Trunk from the port
+# The tree builder roots its balanced tree at the centre of its sinks and
+# reaches it from the port with small repeaters about every 80 um (43 ps per
+# 100 um at SS). The trunk instead runs from the clk_core pin along the
+# middle of the strip with an LVT BUFx16f every trunk_spacing, which costs
+# 29 ps per 100 um, and its last buffer stands at the centre of the sinks
+# and drives the tree's root net. With more than one tap, the sinks are cut
+# by x into strips of equal width, the trunk ends at the last strip's
+# centre, every other strip's tree hangs from a tap buffer fed by the trunk
+# where it passes, and the post hook delays the earlier taps until the
+# strips' mean arrivals match at SS.
+set trunk_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set trunk_spacing [expr {$::env(USRX_TRUNK_SPACING) * $micron}]
+set tap_count $::env(USRX_CLOCK_TAPS)
+set port_net [[$block findBTerm clk_core] getNet]
+set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+set sinks {}
+foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
 }
-set ::core [$block getCoreArea]
-
-# Nearest point outside every macro outline, inside the core
-proc free_point {x y} {
-    set core $::core
-    foreach box $::keep_out {
-        lassign $box x0 y0 x1 y1
-        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
-            continue
-        }
-        set moves {}
-        foreach {distance nx ny} [list [expr {$x - $x0}] $x0 $y [expr {$x1 - $x}] $x1 $y \
-            [expr {$y - $y0}] $x $y0 [expr {$y1 - $y}] $x $y1] {
-            if {$nx > [$core xMin] && $nx < [$core xMax] && $ny > [$core yMin] && $ny < [$core yMax]} {
-                lappend moves [list $distance $nx $ny]
-            }
-        }
-        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-    }
-    return [list $x $y]
+set xs [lmap sink $sinks {lindex $sink 1}]
+set low_x [tcl::mathfunc::min {*}$xs]
+set strip [expr {double([tcl::mathfunc::max {*}$xs] - $low_x) / $tap_count}]
+set strips {}
+for {set tap 0} {$tap < $tap_count} {incr tap} {
+    lappend strips {}
 }
-
-proc clock_buffer {name net_name master input x y} {
-    set block [ord::get_db_block]
-    lassign [free_point $x $y] x y
-    set buffer [odb::dbInst_create $block $master $name]
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
-    set output [odb::dbNet_create $block $net_name]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
-    $buffer setPlacementStatus PLACED
-    return $output
-}
-
-# Repeaters from one point to another, north or south first when going down
-# from the SRAM row, east or west first otherwise
-proc repeat {feed from to name} {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set dx [expr {abs($x1 - $x0)}]
-    set dy [expr {abs($y1 - $y0)}]
-    set length [expr {double($dx + $dy)}]
-    set segments [expr {int(ceil($length / $::repeat_length))}]
-    set vertical_first [expr {$y0 > $y1}]
-    for {set k 1} {$k < $segments} {incr k} {
-        set along [expr {$length * $k / $segments}]
-        set first [expr {$vertical_first ? $dy : $dx}]
-        set first_part [expr {min($along, $first)}]
-        set second_part [expr {max(0.0, $along - $first)}]
-        set step_x [expr {($x1 > $x0 ? 1 : -1) * ($vertical_first ? $second_part : $first_part)}]
-        set step_y [expr {($y1 > $y0 ? 1 : -1) * ($vertical_first ? $first_part : $second_part)}]
-        set feed [clock_buffer "${name}_repeat_$k" "${name}_repeat_net_$k" $::upper_buffer $feed \
-            [expr {$x0 + $step_x}] [expr {$y0 + $step_y}]]
-        lappend ::upper_nets $feed
-    }
-    return $feed
-}
-
-# Cuts sinks into count parts of nearly equal size. Where an empty gap of
-# 5 um or more (a channel wall or a macro) lies within a twentieth of the
-# sinks (USRX_CLOCK_CUT_SLACK) of the balanced position on either axis, the
-# cut takes the widest, so parts follow the channels between macros.
-# Elsewhere the cut is balanced, across the axis that leaves the smaller sum
-# of half perimeters.
-proc half_perimeter {sinks} {
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc split_parts {sinks count} {
-    set total [llength $sinks]
-    if {$count <= 1 || $total < 2} {
-        return [list $sinks]
-    }
-    set low_count [expr {$count / 2}]
-    set balanced [expr {$total * $low_count / $count}]
-    set slack [expr {int($total * $::env(USRX_CLOCK_CUT_SLACK))}]
-    set best {}
-    set widest [expr {5.0 * $::micron}]
-    foreach axis {1 2} {
-        set sorted [lsort -integer -index $axis $sinks]
-        set cost [expr {[half_perimeter [lrange $sorted 0 $balanced-1]] + [half_perimeter [lrange $sorted $balanced end]]}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $sorted $balanced]
-        }
-        for {set k [expr {max(1, $balanced - $slack)}]} {$k <= min($total - 1, $balanced + $slack)} {incr k} {
-            set gap [expr {[lindex $sorted $k $axis] - [lindex $sorted $k-1 $axis]}]
-            if {$gap > $widest} {
-                set widest $gap
-                set gap_cut [list $sorted $k]
-            }
-        }
-    }
-    if {[info exists gap_cut]} {
-        lassign $gap_cut sorted cut
-    } else {
-        lassign $best cost sorted cut
-    }
-    return [concat [split_parts [lrange $sorted 0 $cut-1] $low_count] \
-        [split_parts [lrange $sorted $cut end] [expr {$count - $low_count}]]]
+foreach sink $sinks {
+    set tap [expr {min($tap_count - 1, int(([lindex $sink 1] - $low_x) / $strip))}]
+    lset strips $tap [concat [lindex $strips $tap] [list $sink]]
 }
 
 proc mean_point {sinks} {
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
-    return [list [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}] \
-        [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
-# One node: a buffer at the centroid of its sinks, then its parts
-proc grow {sinks fanouts feed from path net_name} {
-    set point [mean_point $sinks]
-    set feed [repeat $feed $from $point [expr {$path eq "" ? "clock_trunk" : "clock_node$path"}]]
-    set master $::upper_buffer
-    if {[llength $fanouts] == 0} {
-        foreach {most name} $::last_sizes {
-            if {[llength $sinks] <= $most} {
-                set master [[ord::get_db] findMaster $name]
-                break
+proc clock_buffer {name net_name master input x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $input
+    set output [odb::dbNet_create $block $net_name]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+proc tap_name {tap count} {
+    return [expr {$count == 1 ? "clk_core_root" : "clk_core_tap_$tap"}]
+}
+
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set start_x [expr {[$core xMin] + round(2 * $micron)}]
+set trunk_y [$pin_box yMin]
+set centres [lmap sinks $strips {mean_point $sinks}]
+lassign [lindex $centres end] end_x end_y
+set stages [expr {max(1, int(ceil(double($end_x - $start_x) / $trunk_spacing)))}]
+set trunk {}
+set net $port_net
+for {set stage 0} {$stage <= $stages} {incr stage} {
+    set x [expr {$start_x + ($end_x - $start_x) * $stage / $stages}]
+    set last [expr {$stage == $stages}]
+    set net_name [expr {$last ? [tap_name [expr {$tap_count - 1}] $tap_count] : "clock_trunk_net_$stage"}]
+    set net [clock_buffer "clock_trunk_$stage" $net_name $trunk_buffer $net $x [expr {$last ? $end_y : $trunk_y}]]
+    lappend trunk [list $x $net]
+}
+
+# Taps
+set tap_nets {}
+for {set tap 0} {$tap < $tap_count} {incr tap} {
+    set tap_net [lindex $trunk end 1]
+    if {$tap < $tap_count - 1} {
+        lassign [lindex $centres $tap] tap_x tap_y
+        set feed [lindex $trunk 0 1]
+        foreach point [lrange $trunk 0 end-1] {
+            if {[lindex $point 0] <= $tap_x} {
+                set feed [lindex $point 1]
             }
         }
+        set tap_net [clock_buffer "clock_tap_$tap" [tap_name $tap $tap_count] $trunk_buffer $feed $tap_x $tap_y]
     }
-    set net [clock_buffer clock_node$path $net_name $master $feed {*}$point]
-    if {[llength $fanouts] == 0} {
-        foreach sink $sinks {
-            [lindex $sink 0] disconnect
-            [lindex $sink 0] connect $net
-        }
-        incr ::last_level
-        return
+    foreach sink [lindex $strips $tap] {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $tap_net
     }
-    lappend ::upper_nets $net
-    set index 0
-    foreach part [split_parts $sinks [lindex $fanouts 0]] {
-        grow $part [lrange $fanouts 1 end] $net $point ${path}_$index clock_node_net${path}_$index
-        incr index
-    }
+    lappend tap_nets [$tap_net getName]
+    lassign [lindex $centres $tap] tap_x tap_y
+    puts [format "Clock tap %s at (%.1f, %.1f) um: %d loads" [$tap_net getName] [expr {$tap_x / $micron}] \
+        [expr {$tap_y / $micron}] [llength [lindex $strips $tap]]]
 }
-
-set port_net [[$block findBTerm clk_core] getNet]
-set sinks {}
-foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-        continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks [list $iterm $x $y]
-}
-
-# Trunk and root
-# The trunk runs from the pin to the centroid of the leaf drivers, where the
-# root buffer drives clk_core_root and the first cut of the tree.
-set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set start [free_point [expr {[$::core xMin] + 2.0 * $micron}] [expr {double([$pin_box yMin])}]]
-set trunk_net [clock_buffer clock_trunk_0 clock_trunk_net_0 $::upper_buffer $port_net {*}$start]
-lappend ::upper_nets $trunk_net
-set ::last_level 0
-grow $sinks $fanouts $trunk_net $start "" clk_core_root
-puts "Clock distribution: [llength $sinks] leaf drivers, [llength $::upper_nets] upper nets, $::last_level last-level buffers"
-
-# SRAM feed
-# The SRAM clock advance of the post hook takes its branches from the root's
-# level. A buffer beside the root, fed in parallel with it, carries them, so
-# their ten inputs load neither the root nor any other stage of the tree.
-set root [$block findInst clock_node]
-set sram_feed [clock_buffer clock_sram_feed clk_core_sram $::upper_buffer [[$root findITerm A] getNet] \
-    {*}[mean_point $sinks]]
-lappend ::upper_nets $sram_feed
-
-# Wide wires on the trunk and the upper levels
-# The technology LEF allows M6 and M7 widths of 32, 160, 288, 416 and 544 nm
-# only (its width table), and the sign-off deck bars even multiples of the
-# 32 nm minimum (M6.W.3, M7.W.3), which the double width of 64 nm broke on
-# every short piece. The rule takes the next allowed width, 160 nm, with a
-# fifth of the minimum wire's resistance, and leaves the spacing to the
-# LEF, whose table asks 72 nm beside a wire of that width. With 96 nm of
-# spacing on top, the global router overflowed on the clock layers and
-# stopped on a corrupt edge count (GRT-0228). The SRAM clock branches of the
-# post hook take the same rule.
-create_ndr -name clock_wide -width {M6:M7 *5}
-foreach net $::upper_nets {
-    assign_ndr -ndr clock_wide -net [$net getName]
-}
+set ::env(CTS_ARGS) [string map [list clk_core_root [join $tap_nets]] $::env(CTS_ARGS)]
+puts "Clock trunk: [llength $trunk] buffers"
 detailed_placement {*}$::env(USRX_DPL_ARGS)

@@ -11,6 +11,88 @@ read_sdc $::env(USRX_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Tap balance
+# Each tap's tree is balanced in itself, but a tap nearer the port sees the
+# trunk earlier. A BUFx2 ahead of a tap buffer adds about 30 ps at SS, so the
+# earliest tap takes one at a time until the taps' mean register arrivals at
+# SS lie within one such stage.
+proc tap_of {iterm} {
+    for {set level 0} {$level < 16} {incr level} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        if {[string match clk_core_tap_* [$net getName]]} {
+            return [$net getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set iterm [[$driver getInst] findITerm A]
+        if {$iterm eq "NULL"} {
+            set iterm [[$driver getInst] findITerm CLK]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc tap_means {} {
+    set sums [dict create]
+    set counts [dict create]
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        if {$clock eq "pclk"} {
+            continue
+        }
+        dict for {pin corners} $pins {
+            set tap [tap_of [sta::sta_to_db_pin $pin]]
+            if {$tap eq "" || ![dict exists $corners slow]} {
+                continue
+            }
+            set sum [expr {[dict exists $sums $tap] ? [dict get $sums $tap] : 0.0}]
+            dict set sums $tap [expr {$sum + [dict get $corners slow]}]
+            dict incr counts $tap
+        }
+    }
+    return [dict map {tap sum} $sums {expr {1e12 * $sum / [dict get $counts $tap]}}]
+}
+
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delays 0
+for {set round 0} {$::env(USRX_CLOCK_TAPS) > 1 && $round < 8} {incr round} {
+    set means [tap_means]
+    if {[dict size $means] < 2} {
+        break
+    }
+    set order [lsort -real -stride 2 -index 1 $means]
+    lassign $order early early_mean
+    set late_mean [lindex $order end]
+    puts [format "Tap means at SS: %s" [join [dict values [dict map {tap mean} $means {format "%s %.1f ps" $tap $mean}]] ", "]]
+    if {$late_mean - $early_mean < 15.0} {
+        break
+    }
+    set tap_buffer [[[$block findNet $early] getFirstOutput] getInst]
+    set input [$tap_buffer findITerm A]
+    set feed [$input getNet]
+    set delay [odb::dbInst_create $block $delay_master "clock_tap_delay_$delays"]
+    set delay_net [odb::dbNet_create $block "clock_tap_delay_net_$delays"]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delay_net
+    $input disconnect
+    $input connect $delay_net
+    $delay setLocation {*}[$tap_buffer getLocation]
+    $delay setPlacementStatus PLACED
+    incr delays
+    estimate_parasitics -placement
+}
+if {$::env(USRX_CLOCK_TAPS) > 1} {
+    puts "Tap delay buffers: $delays"
+}
+
 # SRAM clock advance
 # Each SRAM's write inputs come from registers on the same tree level, and
 # its typical-only view asks about 50 ps of hold (55 ps with the early
@@ -20,12 +102,11 @@ estimate_parasitics -placement
 # The SRAM's leaf driver therefore takes its clock from an earlier point of
 # the same tree: the nearest ancestor net whose arrival at SS is at least
 # USRX_SRAM_ADVANCE ps, plus the estimated delay of the branch from there,
-# ahead of the driver's own input. An SLVT BUFx16f (USRX_SRAM_BRANCH_CELL)
-# at that ancestor's driver carries the branch to the leaf driver, with
-# repeaters along it (see the branch procedure) and on the tree's wide-wire
-# rule, so the ancestor's other sinks see one more input pin and nothing
-# else. The LVT BUFx12f of earlier builds left each SRAM about 10 ps later.
-# Write setup keeps over 300 ps at SS and read setup gains the same.
+# ahead of the driver's own input. A BUFx12f at that ancestor's driver
+# carries the branch to the leaf driver, with repeaters along it (see the
+# branch procedure), so the ancestor's other sinks see one more input pin and
+# nothing else. Write setup keeps over 300 ps at SS and read setup gains the
+# same.
 proc clock_input {inst} {
     foreach name {A CLK} {
         set iterm [$inst findITerm $name]
@@ -43,7 +124,7 @@ source [file join [file dirname [info script]] sram_branch.tcl]
 set advance $::env(USRX_SRAM_ADVANCE)
 set branch_spacing $::env(USRX_SRAM_BRANCH_SPACING)
 set micron [$block getDbUnitsPerMicron]
-set advance_master [[ord::get_db] findMaster $::env(USRX_SRAM_BRANCH_CELL)]
+set advance_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set advanced {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -90,12 +171,7 @@ foreach inst [$block getInsts] {
     set buffer [odb::dbInst_create $block $advance_master "sram_clock_advance_$index"]
     set branch [odb::dbNet_create $block "sram_clock_advance_net_$index"]
     $branch setSigType CLOCK
-    # A branch from the root's level starts at the SRAM feed beside the root.
-    set source [$chosen getNet]
-    if {[$source getName] eq "clk_core_root"} {
-        set source [$block findNet clk_core_sram]
-    }
-    [$buffer findITerm A] connect $source
+    [$buffer findITerm A] connect [$chosen getNet]
     [$buffer findITerm Y] connect $branch
     $input disconnect
     $input connect $branch
@@ -103,14 +179,7 @@ foreach inst [$block getInsts] {
     $buffer setPlacementStatus PLACED
     lappend advanced [list $inst $before]
 }
-set sram_feed [$block findNet clk_core_sram]
-if {[llength [$sram_feed getITerms]] == 1} {
-    odb::dbInst_destroy [[$sram_feed getFirstOutput] getInst]
-    odb::dbNet_destroy $sram_feed
-    puts "SRAM feed removed: no SRAM branch starts at the root"
-}
 puts "SRAM clock branches repeated: [llength [sram_branch_repeat $branch_spacing [$advance_master getName]]]"
-puts "SRAM clock branch nets on the wide-wire rule: [sram_branch_ndr]"
 global_connect
 estimate_parasitics -placement
 foreach entry $advanced {

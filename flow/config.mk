@@ -77,19 +77,17 @@ export USRX_CTS_REPAIR ?= 1
 export USRX_LEAF_SINKS ?= 16
 export USRX_LEAF_SPAN ?= 20
 export USRX_TRUNK_SPACING ?= 150
-export USRX_CLOCK_FANOUTS ?= 4 4 4 4
-export USRX_CLOCK_VT ?= SL
-export USRX_CLOCK_CUT_SLACK ?= 0.05
+export USRX_CLOCK_TAPS ?= 1
 export USRX_CLOCK_LAYER ?= M7
 export USRX_SRAM_ADVANCE ?= 90
 export USRX_SRAM_BRANCH_SPACING ?= 100
-export USRX_SRAM_BRANCH_CELL ?= BUFx16f_ASAP7_75t_SL
 export USRX_HOLD_DELAY_CELLS ?= 1
-# The pre hook builds clk_core's trunk and distribution down to the leaf
-# drivers, so the tree builder runs on the pclk port net alone. Insertion
-# delay balancing is off: it strings delay buffers ahead of the gates in
-# place of balancing their registers.
-export CTS_ARGS ?= -clk_nets pclk -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+# Only the trunk's last net and the pclk port net get a tree: its sinks are
+# the leaf drivers that the pre hook puts over every register cluster.
+# Buffers go about every 150 um, where a segment of trunk costs 29 ps per
+# 100 um at SS. Insertion delay balancing is off: it strings delay buffers
+# ahead of the gates in place of balancing their registers.
+export CTS_ARGS ?= -clk_nets {clk_core_root pclk} -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
 	-distance_between_buffers 150 -apply_ndr half \
 	-root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN = 0

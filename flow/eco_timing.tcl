@@ -56,9 +56,24 @@ if {$phase eq "route"} {
     # guides the clean run of 5feb1d2 moved 1.3 mm of them from the wide M6
     # and M7 wires to narrow M3 to M5 and read 24.6 ps more clk_core
     # insertion at SS, 20.9 ps more skew.
+    # A rule that keeps the default widths, such as the tree builder's
+    # spacing rule, leaves its nets' wires in place.
+    set wide_rules {}
+    foreach rule [[ord::get_db_block] getNonDefaultRules] {
+        foreach layer [[ord::get_db_tech] getLayers] {
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
+                lappend wide_rules [$rule getName]
+                break
+            }
+        }
+    }
+    puts "ECO route: rules wider than the layers' default width: [llength $wide_rules] ($wide_rules)"
+
     set wide_guides [dict create]
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$net getWire] eq "NULL" || [lsearch -exact $wide_rules [$rule getName]] < 0} {
             continue
         }
         set guides {}
@@ -71,7 +86,7 @@ if {$phase eq "route"} {
         dict set wide_guides [$net getName] $guides
         odb::dbWire_destroy [$net getWire]
     }
-    puts "ECO route: [dict size $wide_guides] nets on a non-default rule routed anew on their own guides"
+    puts "ECO route: [dict size $wide_guides] nets on a wide rule routed anew on their own guides"
 
     set open 0
     foreach net [[ord::get_db_block] getNets] {
@@ -210,8 +225,8 @@ remove_fillers
 # then takes the new nets' routes from the database like any other's.
 if {$phase eq "branch"} {
     source [file join [file dirname [info script]] sram_branch.tcl]
-    set split [sram_branch_repeat $::env(USRX_SRAM_BRANCH_SPACING) $::env(USRX_SRAM_BRANCH_CELL)]
-    puts "ECO branch: [llength $split] SRAM clock branches repeated, [sram_branch_ndr] nets on the wide-wire rule"
+    set split [sram_branch_repeat $::env(USRX_SRAM_BRANCH_SPACING) BUFx12f_ASAP7_75t_L]
+    puts "ECO branch: [llength $split] SRAM clock branches repeated"
     foreach net $split {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

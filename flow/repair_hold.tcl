@@ -9,13 +9,6 @@ load_design $::env(USRX_REPAIR_INPUT) 4_cts.sdc
 set ::clock_tree_built 1
 read_sdc $::env(USRX_SDC_FILE)
 set_propagated_clock [all_clocks]
-# Clock wires are estimated on the layer where the tree is routed, as in the
-# clock tree step. With the platform's clock wire (51 ohm/um) the long SRAM
-# branches and upper levels read slow, and the two sessions put in 3,349
-# hold cells where the layer's estimate, within 8 ps of the routed block's
-# clock arrivals, took 1,409 (run record "Wide clock wires, SRAM branches and
-# the hold estimate").
-set_wire_rc -clock -layer $::env(USRX_CLOCK_LAYER)
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 # The platform's *xp* pattern bars the HB delay cells with the weak cells.

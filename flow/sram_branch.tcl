@@ -80,23 +80,3 @@ proc sram_branch_repeat {spacing master_name} {
     }
     return $split
 }
-
-# Puts every SRAM clock branch net on the distribution's wide-wire rule
-# (see the clock tree pre hook), so that a branch of 100 um costs the wire
-# delay of the tree's upper levels. Returns the number of nets.
-proc sram_branch_ndr {} {
-    set block [ord::get_db_block]
-    set rule [$block findNonDefaultRule clock_wide]
-    if {$rule eq "NULL"} {
-        error "SRAM clock branches: non-default rule clock_wide not found"
-    }
-    set count 0
-    foreach net [$block getNets] {
-        if {[regexp {^sram_clock_(advance|repeat)_net_} [$net getName]]} {
-            $net setNonDefaultRule $rule
-            incr count
-        }
-    }
-    return $count
-}
-
