@@ -1,6 +1,6 @@
 // Gather of one channel, placed beside its symbol buffer. Once armed it waits
 // for subcarrier 0, then packs each minislot's eight subcarriers into a word,
-// keeps the symbol and frame count and hands each completed minislot on as a
+// keeps the frame count and hands each completed minislot on as a
 // record, writing the word two cycles later so that the write meets the record
 // at the end of the merge. The input register holds position 7 until the
 // channel's next subcarrier, at least eight cycles later, so it serves as the
@@ -81,8 +81,7 @@ module usrx_channel_gather (
         end
     end
 
-    // symbol and frame count
-    reg [15:0] symbol_count;
+    // frame count
     reg [7:0] index_in_frame;
 
     wire first_symbol = index_in_frame == 8'd0;
@@ -90,12 +89,10 @@ module usrx_channel_gather (
     always @(posedge clock) begin
         if (reset || arm) begin
             started <= 1'b0;
-            symbol_count <= 16'd0;
             index_in_frame <= 8'd0;
         end else if (take && symbol_start) begin
             started <= 1'b1;
             if (started) begin
-                symbol_count <= symbol_count + 16'd1;
                 if (index_in_frame >= frame_length) begin
                     index_in_frame <= 8'd0;
                 end else begin
@@ -152,7 +149,9 @@ module usrx_channel_gather (
         end
     end
 
-    assign status = {index_in_frame, writer_position[7:0], symbol_count};
+    // The symbol count and minislot both come from the writer position, so
+    // that after a symbol's last word they read the next symbol's minislot 0.
+    assign status = {index_in_frame, writer_position[7:0], writer_position[23:8]};
 
     // pilot front end
     usrx_pilot_front_end u_pilot_front_end (
