@@ -334,9 +334,13 @@ numbered by the rising edge that starts it:
 ``core_rst_n`` must stay low for at least 16 core cycles and ``presetn`` for
 at least 4 pclk cycles. While the core is in reset the block ignores the FFT
 input, holds ``llr_valid`` low and completes every APB access with
-``apb_pslverr``. ``presetn`` resets only the APB side. Rises of ``div_sync``
-closer than eight core cycles apart keep the divided clocks stopped, and while
-a channel is armed such a hold must end within 78 core cycles.
+``apb_pslverr``, and it may still do so for a few pclk cycles after the release
+(Attock-USRX interface, section Resets alone). ``presetn`` resets only the APB
+side. Rises of ``div_sync`` two or three core cycles apart keep the divided
+clocks stopped, and rises four to seven apart leave a phase-0 cycle at t+8 of
+each rise. While a channel is armed, a train of either kind must end within 78
+core cycles of its first hold (Attock-USRX interface, section Where requests
+meet).
 
 Scan
 ----

@@ -123,7 +123,8 @@ their registers answer with ``apb_pslverr``.
      - 1
      - 
      - west
-     - 100 MHz APB clock, asynchronous to clk_core
+     - 100 MHz APB clock, asynchronous to clk_core. It may stop between APB
+       transfers while the core runs on.
    * - presetn
      - in
      - 1
@@ -288,7 +289,8 @@ then. An access to the estimate or user table waits in the operation queue,
 and its time from the setup phase to ``apb_pready`` is bounded in the
 specification (section Operation queue and table port schedule). An address
 that is not listed, or that names a channel at or above ``CHANNELS``,
-completes with ``apb_pslverr``, and a write there changes nothing. Every
+completes with ``apb_pslverr``, and a write there changes nothing. A write to a
+read-only register completes without ``apb_pslverr`` and changes nothing. Every
 register is on the core side: while the core is in reset, every access
 completes with ``apb_pslverr`` and a write changes nothing.
 
@@ -325,13 +327,17 @@ completes with ``apb_pslverr`` and a write changes nothing.
      - FRAME_LENGTH[c]
      - RW
      - 0
-     - [7:0] frame length K minus 1
+     - [7:0] frame length K minus 1. A write while the channel is armed
+       applies from the next subcarrier 0, where an index at or above the new
+       K - 1 wraps to 0.
    * - 0x0030 + 4c
      - CHANNEL_STATUS[c]
      - RO
      - 0
      - [15:0] symbol count, [23:16] writer minislot, [31:24] symbol index in
-       frame
+       frame. Between a symbol's last word and the next subcarrier 0 the
+       symbol index still names the symbol just completed. A disarmed channel
+       keeps its last value until it is armed again.
    * - 0x0050 + 4c
      - LOSS_COUNT[c]
      - RO
@@ -388,7 +394,9 @@ already written are still sent.
 When a channel is armed or re-armed, its unread words are dropped and its
 reorder position set to the new writer's start. If a block of that channel was
 open, it is closed by an error beat whose resume position is symbol 0,
-minislot 0. Arming is not counted as a loss.
+minislot 0. Arming is not counted as a loss. A minislot completed within five
+core cycles before an arm or disarm takes effect may or may not update its
+table entries and be sent.
 
 Map words hold the next frame's map. At a frame's first symbol each minislot's
 code is copied into its estimate entry, and that entry is the active map for
@@ -435,11 +443,14 @@ Where requests meet
      - The loss wins: the bit stays set and LOSS_COUNT is 1
    * - ``div_sync`` rise during an alignment
      - A new alignment from its own edge (specification, section Divider
-       phase). Rises closer than eight core cycles apart keep the divided
-       clocks stopped, and the operation queue does not drain meanwhile.
-       While a channel is armed, such a hold must end before the armed
-       channels have completed seven minislots (78 core cycles at the full
-       rate of eight channels); a longer hold can overflow the queue
+       phase). Rises two or three core cycles apart hold the divided clocks
+       without a break. Rises four to seven apart leave a phase-0 cycle at
+       t+8 of each rise (for example, rises at t and t+5 give phase 0 at t+8
+       and hold t+9 to t+12). The operation queue drains slowly or not at all
+       during a train of either kind, so while a channel is armed the train's
+       last hold must end before the armed channels have completed seven
+       minislots from the start of its first hold (78 core cycles at the full
+       rate of eight channels). A longer train can overflow the queue
 
 Resets alone
 ------------
@@ -456,9 +467,14 @@ Resets alone
        queues empty, settings at their reset values, ``llr_valid`` low. A beat
        held on the LLR bus is dropped. Maps, buffers and tables keep their
        contents. FFT input is ignored until a channel is armed. APB accesses
-       complete with ``apb_pslverr`` while the core is in reset; one that was
-       waiting for the core completes with ``apb_pslverr`` too. The pclk side
-       is not reset.
+       complete with ``apb_pslverr`` while the core is in reset, and one that
+       was waiting for the core completes with ``apb_pslverr`` too. The core's
+       in-reset flag reaches the pclk side through a two-stage synchronizer,
+       so an access whose setup phase ends at one of the first three pclk
+       edges after ``core_rst_n`` is first sampled high may still complete
+       with ``apb_pslverr``. When an access was waiting for the core as the
+       reset began, the flag also waits for its request to fall, and the bound
+       is four pclk edges. The pclk side is not reset.
    * - ``presetn`` alone
      - The APB protocol side is reset: ``apb_pready`` and ``apb_pslverr`` low.
        A write whose request the core side had already taken (about three

@@ -1,10 +1,10 @@
 Attock-USRX specification
 =========================
 
-Attock-USRX is the upstream burst receiver of a cable headend. It takes the
-FFT bank's output for eight 2K-mode OFDMA channels, estimates each user's
-channel from the pilots, equalizes every data subcarrier, gathers each user's
-minislots and sends max-log LLRs to the LDPC decoder cluster. The FFT bank
+Attock-USRX is the upstream burst receiver of a cable headend. It takes the FFT
+bank's output for eight 2K-mode OFDMA channels, estimates each user's channel
+from the pilots, equalizes every data subcarrier, gathers each user's minislots
+and sends simplified max-log LLRs to the LDPC decoder cluster. The FFT bank
 delivers one subcarrier per core cycle, time-interleaved over the channels at
 102.4 Msps each (819.2 M subcarriers/s in all), and the block keeps up with
 that rate indefinitely. Data is reassembled per OFDMA symbol, not per frame, as
@@ -141,7 +141,8 @@ the phase holds at 3 in cycles ``t+4`` to ``t+7``, so neither divided clock has
 an edge there, and ``ph(t+8) = 0``. Cycles up to ``t+3`` keep the running
 phase. Every divided period is therefore at least its nominal length, a
 ``div_sync`` held high counts once, and a rise that asks for the running phase
-changes nothing. A second rise starts a new alignment from its own edge.
+changes nothing. A second rise starts a new alignment from its own edge. The
+running phase includes the hold window of an earlier alignment.
 
 The rule that cycle ``u`` starts with a clk_half edge exactly when ``ph(u)`` is
 0 or 2, and with a clk_qtr edge exactly when ``ph(u)`` is 0, holds in every
@@ -357,9 +358,10 @@ code was already probe goes on as a later symbol does. ``n`` is 0 to 3, so 1,
 cannot leave 13 bits from measured values; from an estimate written over APB
 it wraps.
 
-At a first symbol the select bit is taken from ORDER_SELECT for every code,
-probe and unused included (bits 254 and 255 then), and only a user code uses
-it.
+At every first symbol the code, last and select fields are written from the
+record, whatever the code. The select bit is taken from ORDER_SELECT for every
+code, probe and unused included (bits 254 and 255 then), and only a user code
+uses it.
 
 Equalizer
 ~~~~~~~~~
@@ -395,7 +397,11 @@ with one bit.
    LLR slot s (s < m): axis s & 1 (0 is I), level s >> 1, value clamp(L, -15, 15)
    LLR slot s (s >= m): 0
 
-This is the max-log LLR scaled by ``g |H|^2``: in ``z`` units a level of
+This is the usual simplified max-log LLR, scaled by ``g |H|^2``, and it equals
+the max-log value between the levels nearest each decision boundary. For
+example, with 4-PAM levels at +-1 and +-3 and a received value ``y``, the
+max-log value of the first bit is ``4y`` for ``|y| <= 2`` and ``8(y - 1)`` for
+``y > 2``, while ``L[0]`` is ``4y`` throughout. In ``z`` units a level of
 ``2^-j`` lies at ``16 P 2^-j``. A subcarrier's twelve slots form a 60-bit lane,
 slot ``s`` at bits ``5s+4 .. 5s``.
 
@@ -482,8 +488,9 @@ one word in 64 cycles.
 At a first symbol the front end reads the codes of minislots ``m`` and ``m+1``
 from the map registers, which answer two core cycles after a request, and sets
 ``last`` when ``m`` is 255 or the two codes differ. A map word has therefore
-been read once the first symbol has passed the last of its four minislots, and
-the word after it is read no earlier than that.
+been read once the first symbol has passed the last of its four minislots. The
+codes of minislots ``m`` and ``m+1`` are read shortly after position 0 of
+minislot ``m``, so word ``j+1`` is first read during minislot ``4j+3``.
 
 Operation queue and table port schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -537,6 +544,9 @@ Q at which no record is taken, and 9 or more entries free, the order is:
      - either way
    * - after g
      - after the access
+
+When fewer than 9 entries are free, records taken after Q may be placed either
+way until the access enters.
 
 A record placed after a write blends from the written value, and a read
 placed before a record returns the entry without that record's update. For
