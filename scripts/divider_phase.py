@@ -11,12 +11,16 @@ from usrx_model import divider_phases  # noqa: E402
 
 GATES = ["clk_half_estimator", "clk_half_estimate_table", "clk_half_user_table", "clk_qtr_output"]
 NOMINAL = [2, 2, 2, 4]
+DOMAIN_RESETS = ["half_reset", "half_reset", "half_reset", "qtr_reset"]
+DOMAIN_RESET_BITS = [0, 0, 0, 1]
 REPORT_LIMIT = 12
 KINDS = [
     "unknown div_phase",
     "div_phase mismatch",
     "divided edges against the reference",
     "short divided period",
+    "short divided period at reset entry",
+    "undecided divided edge at reset entry",
     "clk_half edge against div_phase",
     "clk_qtr edge against div_phase",
     "clk_half gates disagree",
@@ -35,6 +39,8 @@ def read_log(path):
                 break
             cycle, rst, sync, phase, levels = fields[:5]
             edges = [int(x) for x in fields[5:9]]
+            if len(fields) != 10:
+                raise ValueError(f"log row of cycle {cycle} has {len(fields)} fields, not 10")
             if int(cycle) != len(rows):
                 raise ValueError(f"log skips from cycle {len(rows) - 1} to {cycle}")
             rows.append({
@@ -44,6 +50,7 @@ def read_log(path):
                 "phase_text": phase,
                 "levels": levels[::-1],
                 "edges": edges,
+                "divided_resets": fields[9][::-1],
             })
     return rows, finished
 
@@ -94,6 +101,21 @@ def running_windows(resets, length):
     return windows
 
 
+def entry_hold(t1, rises, expected):
+    # A rise at t that moves the phase holds cycles t+4 to t+7, so an entry
+    # sampled at t+2 to t+7 has its first forced edges in or next to the hold.
+    for t in rises:
+        if t1 - 7 <= t <= t1 - 2 and expected[t] in (1, 2, 3) and not any(t - 8 < r < t for r in rises):
+            return t
+    return None
+
+
+def entry_phase(t1, rises, expected):
+    if entry_hold(t1, rises, expected) is not None:
+        return "hold"
+    return expected[t1]
+
+
 def coverage(rows, rises, resets, expected):
     changing = [t for t in rises if t + 4 < len(expected) and expected[t + 4] == 3]
     releases = {release for _, release in resets}
@@ -107,6 +129,10 @@ def coverage(rows, rises, resets, expected):
         "rise in the first cycle after a release": sum(1 for t in rises if t - 2 in releases and rows[t - 2]["sync"] == "0"),
         "reset in mid-run": len(resets) - 1,
     }
+    entries = [entry_phase(t1, rises, expected) for t1, _ in resets[1:]]
+    for phase in range(4):
+        counts[f"reset entry at phase {phase}"] = entries.count(phase)
+    counts["reset entry in a hold window"] = entries.count("hold")
     run = 0
     for row in rows:
         run = run + 1 if row["sync"] == "1" else 0
@@ -163,6 +189,26 @@ def check(rows):
                 if b - a < NOMINAL[g]:
                     errors.append((b, "short divided period", f"{name} period {b - a} after the edge in cycle {a}, "
                                       f"nominal {NOMINAL[g]}"))
+
+    # divided periods at reset entry
+    # A period that starts at an edge where the domain's registers still work
+    # (their reset not yet taken) carries table writes and LLR output changes,
+    # so it must be a full one, forced edge or not.
+    for t1, t0 in resets[1:]:
+        phase = entry_phase(t1, rises, expected)
+        where = "in a hold window" if phase == "hold" else f"at phase {phase}"
+        for g, name in enumerate(GATES):
+            around = [u for u in edge_cycles[g] if t1 - 8 <= u <= t0 + 4]
+            for a, b in zip(around, around[1:]):
+                state = rows[a]["divided_resets"][DOMAIN_RESET_BITS[g]]
+                if state not in ("0", "1"):
+                    errors.append((a, "undecided divided edge at reset entry",
+                                   f"reset entry {where} (t1 = {t1}): {DOMAIN_RESETS[g]} is {state} at the "
+                                   f"{name} edge at t1{a - t1:+d}, so its next period cannot be judged"))
+                elif state == "0" and b - a < NOMINAL[g]:
+                    errors.append((b, "short divided period at reset entry",
+                                   f"reset entry {where} (t1 = {t1}): {name} edge at t1{b - t1:+d} comes "
+                                   f"{b - a:.1f} ns after the working edge at t1{a - t1:+d}, nominal {NOMINAL[g]:.1f} ns"))
 
     counts = coverage(rows, rises, resets, expected)
     errors.sort(key=lambda error: (error[0], KINDS.index(error[1])))

@@ -45,6 +45,7 @@ module divider_phase_tb;
   integer cycle;
   reg rst_sample;
   reg sync_sample;
+  reg [1:0] divided_reset_sample;
 
   initial begin
     cycle = -1;
@@ -54,6 +55,7 @@ module divider_phase_tb;
     cycle = cycle + 1;
     rst_sample = core_rst_n;
     sync_sample = div_sync;
+    divided_reset_sample = {qtr_reset, half_reset};
   end
 
   // divided clock edges
@@ -84,6 +86,8 @@ module divider_phase_tb;
   end
 
   // cycle log
+  // The divided resets are sampled before the core edge of the row, so they
+  // show what a divided register takes at an edge in that cycle.
   integer log_file;
 
   initial begin
@@ -92,9 +96,9 @@ module divider_phase_tb;
 
   always @(negedge clk_core) begin
     if (cycle >= 0) begin
-      $fdisplay(log_file, "%0d %b %b %b %b %0d %0d %0d %0d", cycle, rst_sample, sync_sample, div_phase,
+      $fdisplay(log_file, "%0d %b %b %b %b %0d %0d %0d %0d %b", cycle, rst_sample, sync_sample, div_phase,
                 gate_level, half_estimator_edges, half_estimate_table_edges, half_user_table_edges,
-                qtr_output_edges);
+                qtr_output_edges, divided_reset_sample);
     end
     half_estimator_edges = 0;
     half_estimate_table_edges = 0;
@@ -226,6 +230,25 @@ module divider_phase_tb;
     div_sync = 1'b1;
     idle(12);
     sync_level(1'b0, 40);
+
+    // reset entries at the four running phases
+    for (step = 0; step < 4; step = step + 1) begin
+      idle(29 + step);
+      core_rst_n = 1'b0;
+      idle(20);
+      core_rst_n = 1'b1;
+    end
+    idle(40);
+
+    // reset entries inside the hold window of a phase-changing rise
+    for (gap = 2; gap <= 7; gap = gap + 1) begin
+      idle(6);
+      sync_pulse(1, gap);
+      core_rst_n = 1'b0;
+      idle(20);
+      core_rst_n = 1'b1;
+      idle(30);
+    end
 
     $fdisplay(log_file, "end");
     $fclose(log_file);
