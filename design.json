@@ -78,7 +78,10 @@
       "+test=orders",
       "+test=apb_tables",
       "+test=arming",
-      "+test=apb_latency"
+      "+test=apb_latency",
+      "+test=channel_status",
+      "+test=llr_drain",
+      "+test=rearm_loss"
     ],
     "timescale": "1ns/1ps"
   },

@@ -56,10 +56,10 @@ def pack_user(profile):
 
 
 class Case:
-    def __init__(self, name, seed, lookup_window=2000):
+    def __init__(self, name, seed, lookup_window=2000, optional_lag=usrx.OPTIONAL_LAG):
         self.name = name
         self.rng = random.Random(seed)
-        self.model = usrx.Model(lookup_window)
+        self.model = usrx.Model(lookup_window, optional_lag)
         self.streams = {}
         self.ops = []
         self.profiles = {}
@@ -563,6 +563,15 @@ def order_trials(case, codes, users, symbol, start, rng, spacing=1500):
             case.exact(READ, address, q, near)
 
 
+def burst(case, channels, start, symbols, first_symbol=0, step=None):
+    """Places whole symbols from cycle start, the channels in turn, and returns the cycle after them."""
+    for c in channels:
+        for j in range(2048 * symbols):
+            t = start + (step * j if step else slot_cycle(j)) + c
+            case.placed.append((t, c, j % 2048, first_symbol + j // 2048))
+    return start + (step * 2048 * symbols if step else slot_cycle(2048 * symbols))
+
+
 def orders_and_scales(rng, count):
     pairs = []
     for _ in range(count):
@@ -1059,8 +1068,118 @@ def apb_latency():
     return case
 
 
+def channel_status():
+    case = Case("channel_status", 1313)
+    rng = case.rng
+    case.noise = 0.03
+    channel = 2
+    common_start(case, (channel,), 2)
+    users = [140, 141, 142]
+    for u, (order, scale) in zip(users, orders_and_scales(rng, 3)):
+        case.user(u, order, scale, slope=(rng.randint(-30, 30), rng.randint(-30, 30)), frequency=rng.randint(-80, 80))
+    case.map(channel, random_runs(rng, users + [255]))
+    arm(case, (channel,))
+
+    # one subcarrier every eight cycles, and a gap after every symbol's last word
+    status = 0x0030 + 4 * channel
+    start = 2000
+    for symbol in range(2):
+        end = burst(case, (channel,), start, 1, symbol, step=8)
+        case.read(status, end + 1500)
+        case.read(status, end + 2500)
+        start = end + 4000
+    end_reads(case, case.after_traffic(), users[:1], [(channel, 0)])
+    return case
+
+
+def llr_drain():
+    case = Case("llr_drain", 1414, lookup_window=40000)
+    rng = case.rng
+    case.noise = 0.02
+    channels = range(8)
+    common_start(case, channels, 2)
+    users = list(range(150, 156))
+    for u in users:
+        case.user(u, 12, rng.randint(1, 3) << 4, slope=(rng.randint(-30, 30), rng.randint(-30, 30)),
+                  frequency=rng.randint(-80, 80))
+    for c in channels:
+        case.stream(c, 0, 3)
+        case.map(c, random_runs(rng, users, 2, 30))
+    arm(case, channels)
+
+    # A stall just inside the overwrite slack leaves a backlog of almost a symbol.
+    # The decoders then take 84% of clk_qtr cycles, which drains it at one beat per
+    # clk_qtr cycle and lets it grow at less than 98% of that.
+    ready = [(1, 2000), (0, 19200)]
+    t = 21200
+    while t < case.after_traffic() - 1000:
+        ready += [(1, 210), (0, 40)]
+        t += 250
+    case.ready = ready
+
+    # all waiting beats leave once the input has stopped
+    case.op(WAIT, when=case.after_traffic() + 14000)
+    end_reads(case, case.after_traffic() + 14000, users[:2], [(0, 0), (7, 255)])
+    return case
+
+
+def rearm_loss(name="rearm_loss", trials=((2, 36), (4, 8), (0, 45), (5, 51), (6, 58), (3, 64), (7, 69), (1, 32))):
+    case = Case(name, 1515, lookup_window=40000, optional_lag=23000)
+    rng = case.rng
+    case.noise = 0.02
+    channels = range(8)
+    common_start(case, channels, 2)
+    users = [160, 161, 162, 163]
+    for u, (order, scale) in zip(users, orders_and_scales(rng, 4)):
+        case.user(u, order, scale, slope=(rng.randint(-30, 30), rng.randint(-30, 30)), frequency=rng.randint(-80, 80))
+
+    # Every minislot is a block of its own, so no block is open when a channel is re-armed.
+    for c in channels:
+        first, second = rng.sample(users, 2)
+        case.map(c, [first if m % 2 == 0 else second for m in range(256)])
+    arm(case, channels)
+    case.losses = 1
+
+    # Each trial holds llr_ready low until every channel is more than a symbol
+    # behind, pauses the input, raises llr_ready and re-arms one channel while
+    # the others' beats and error beats leave. The ARM write's setup phase ends
+    # at the pclk edge just before cycle Q, offset cycles after the rise.
+    stall = 21000
+    pause = 3000
+    ready = []
+    pauses = []
+    rise = 0
+    for c, offset in trials:
+        q = (rise + pause + stall + offset + 9) // 10 * 10
+        ready += [(1, q - offset - stall - rise), (0, stall)]
+        rise = q - offset
+        pauses.append(rise - 50)
+        arm_write = case.write(0x0008, 1 << c, q - 2)
+        arm_write["exact"] = q + 6
+        for channel in channels:
+            case.op(READ_LOSS_COUNT, 0x0050 + 4 * channel, channel, rise + 1500, 0xFFFF)
+        case.op(READ_LOSS_STATUS, 0x000C, 0, rise + 1500, 0xFF)
+    case.ready = ready
+
+    # input at the full rate, paused from 50 cycles before each rise
+    offset = 0
+    j = 0
+    end = rise + pause + 2000
+    while slot_cycle(j) + offset < end:
+        t = slot_cycle(j) + offset
+        if pauses and t + 7 >= pauses[0]:
+            offset += pause
+            pauses.pop(0)
+            continue
+        for c in channels:
+            case.placed.append((t + c, c, j % 2048, j // 2048))
+        j += 1
+    end_reads(case, case.after_traffic(), users[:2], [(0, 1)])
+    return case
+
+
 TESTS = [workload, core_reset, apb_reset, div_sync, overflow, alternating, map_rewrite, ranging, orders,
-         apb_tables, arming, apb_latency]
+         apb_tables, arming, apb_latency, channel_status, llr_drain, rearm_loss]
 
 
 def main():

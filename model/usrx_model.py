@@ -174,8 +174,9 @@ def blend(entry, field, target, shift):
 
 
 class Model:
-    def __init__(self, lookup_window=2000):
+    def __init__(self, lookup_window=2000, optional_lag=OPTIONAL_LAG):
         self.lookup_window = lookup_window
+        self.optional_lag = optional_lag
         self.est = [Entry(EST_FIELDS, f"est[{e}]") for e in range(CHANNELS * 256)]
         self.user = [Entry(USER_FIELDS, f"user[{u}]") for u in range(256)]
         self.maps = [[None] * 256 for _ in range(CHANNELS)]
@@ -184,6 +185,7 @@ class Model:
         self.boundaries = [[] for _ in range(CHANNELS)]
         self.subcarrier_zero = [[] for _ in range(CHANNELS)]
         self.symbol_starts = [[] for _ in range(CHANNELS)]
+        self.word_times = [[] for _ in range(CHANNELS)]
         self.record_times = []
         self.entry_records = {}
         self.probe_record_times = []
@@ -304,7 +306,11 @@ class Model:
             gather = self.gather[(address - 0x0030) >> 2]
             if gather is None or not gather["running"]:
                 raise ModelError("CHANNEL_STATUS read of a channel that has not started")
-            return gather["symbol"] & 0xFFFF | (gather["index"] & 0xFF) << 24
+            # Fields outside the mask are left 0, since the writer minislot of an
+            # ordinary read moves within its window.
+            position = gather["written"]
+            value = position >> 8 & 0xFFFF | (position & 0xFF) << 16 | (gather["index"] & 0xFF) << 24
+            return value & mask
         if address == 0x000C or 0x0050 <= address < 0x0070:
             # Losses are counted by the testbench; the model sees none.
             return 0
@@ -365,7 +371,7 @@ class Model:
         if not gather["running"]:
             if k != 0:
                 return
-            gather.update(running=True, symbol=0, index=0)
+            gather.update(running=True, symbol=0, index=0, written=0)
             self.symbol_starts[c].append(t)
         elif k == 0:
             gather["symbol"] += 1
@@ -395,6 +401,8 @@ class Model:
         gather["word"] = None
         if None in word:
             return
+        gather["written"] += 1
+        self.word_times[c].append((t, gather["written"] & 0xFF == 0))
         k0 = 8 * m
         meas, slope = front_end(k0, word[0], k0 + 4, word[4])
         first = gather["index"] == 0
@@ -540,7 +548,7 @@ class Model:
             for kind, a, b in self.boundaries[c]:
                 while index < len(beats) and beats[index]["time"] <= b:
                     beat = beats[index]
-                    if beat["time"] >= a - OPTIONAL_LAG:
+                    if beat["time"] >= a - self.optional_lag:
                         beat["optional"] = 1
                     output.append(beat)
                     index += 1
@@ -642,9 +650,13 @@ class Model:
                     if a <= t <= b:
                         raise ModelError(f"estimate entry {e} read at {a}..{b} meets its record at {t}")
             elif 0x0030 <= address < 0x0050:
-                for t in self.symbol_starts[(address - 0x0030) >> 2]:
+                c = (address - 0x0030) >> 2
+                for t in self.symbol_starts[c]:
                     if a - ARM_MARGIN <= t <= b + ARM_MARGIN:
                         raise ModelError(f"CHANNEL_STATUS read at {a}..{b} meets a symbol start")
+                for t, symbol_end in self.word_times[c]:
+                    if a - ARM_MARGIN <= t <= b + ARM_MARGIN and (read["mask"] & 0x00FF0000 or symbol_end):
+                        raise ModelError(f"CHANNEL_STATUS read at {a}..{b} meets the word written at {t}")
 
 
 # divider phase
