@@ -1103,23 +1103,23 @@ def llr_drain():
         case.user(u, 12, rng.randint(1, 3) << 4, slope=(rng.randint(-30, 30), rng.randint(-30, 30)),
                   frequency=rng.randint(-80, 80))
     for c in channels:
-        case.stream(c, 0, 3)
+        case.stream(c, 0, 2)
         case.map(c, random_runs(rng, users, 2, 30))
     arm(case, channels)
 
     # A stall just inside the overwrite slack leaves a backlog of almost a symbol.
     # The decoders then take 84% of clk_qtr cycles, which drains it at one beat per
     # clk_qtr cycle and lets it grow at less than 98% of that.
-    ready = [(1, 2000), (0, 19200)]
-    t = 21200
+    ready = [(1, 2000), (0, 19400)]
+    t = 21400
     while t < case.after_traffic() - 1000:
         ready += [(1, 210), (0, 40)]
         t += 250
     case.ready = ready
 
     # all waiting beats leave once the input has stopped
-    case.op(WAIT, when=case.after_traffic() + 14000)
-    end_reads(case, case.after_traffic() + 14000, users[:2], [(0, 0), (7, 255)])
+    case.op(WAIT, when=case.after_traffic() + 16000)
+    end_reads(case, case.after_traffic() + 16000, users[:2], [(0, 0), (7, 255)])
     return case
 
 
