@@ -2,7 +2,9 @@
 // three cycles ahead of the divider gates, so every gate enable can pass one
 // decode register and one enable register and still open for the right core
 // edge. A div_sync rise loads the count, and when that moves the phase we keep
-// both dividers closed for four cycles, so no divided period gets shorter.
+// both dividers closed for four cycles, so no divided period gets shorter. At
+// reset entry the dividers run on to the second phase-0 cycle, where clk_qtr
+// takes its first reset edge, and the gates are forced open from there.
 module usrx_clocking (
   input clk_core,
   input core_rst_n,
@@ -22,11 +24,17 @@ module usrx_clocking (
   wire sync_rise;
   wire [1:0] count_next;
   wire phase_change;
+  wire qtr_next;
+  wire force_start;
+  wire force_open;
 
   reg sync_sample;
   reg sync_previous;
   reg [1:0] count;
   reg suppress;
+  reg qtr_soon;
+  reg forced;
+  reg qtr_reset_late;
   reg [1:0] phase_first;
   reg [1:0] phase_second;
   reg [1:0] phase_last;
@@ -63,12 +71,32 @@ module usrx_clocking (
 
   assign sync_rise = sync_sample & ~sync_previous;
 
+  // forced pulses
+  // The count runs on through reset entry. qtr_soon marks the cycle two before
+  // a phase-0 cycle, and qtr_reset is high there only once an earlier clk_qtr
+  // edge has taken the reset, so the gates are forced open after the second
+  // phase-0 cycle at or after t1+2, the first reset edge of clk_qtr.
+  assign qtr_next = (count == 2'd0) & ~suppress;
+
+  always @(posedge clk_core) begin
+    qtr_soon <= qtr_next;
+  end
+
+  // At power-up count is unknown, so the second qtr_reset stage also starts
+  // the force. In a running entry it rises only after the force has begun.
+  assign force_start = (qtr_soon & qtr_reset) | qtr_reset_late;
+  assign force_open = core_reset & (forced | force_start);
+
+  always @(posedge clk_core) begin
+    forced <= force_open;
+  end
+
   // phase count, three cycles ahead
   assign count_next = count + 2'd1;
   assign phase_change = sync_rise & (count_next != 2'd0);
 
   always @(posedge clk_core) begin
-    if (core_reset) begin
+    if (force_open) begin
       count <= 2'd0;
     end else if (sync_rise) begin
       count <= 2'd0;
@@ -80,7 +108,7 @@ module usrx_clocking (
   // The window closes when the count next wraps to 0, which is four cycles
   // after a jump and also ends a window that a same-phase rise falls into.
   always @(posedge clk_core) begin
-    if (core_reset) begin
+    if (force_open) begin
       suppress <= 1'b0;
     end else if (phase_change) begin
       suppress <= 1'b1;
@@ -93,34 +121,34 @@ module usrx_clocking (
   // The phase reads 3 through a hold window and 0 in the cycles that reset
   // forces, so it names every divided edge at the boundary.
   always @(posedge clk_core) begin
-    phase_first <= (core_reset | suppress) ? 2'd3 : count;
-    phase_second <= core_reset ? 2'd0 : phase_first;
+    phase_first <= (force_open | suppress) ? 2'd3 : count;
+    phase_second <= force_open ? 2'd0 : phase_first;
     phase_last <= phase_second;
   end
 
   assign div_phase = phase_last;
 
   // gate decode
-  // Reset forces every gate open at the enable register, one register later
+  // The force opens every gate at the enable register, one register later
   // than the decode, so the forced pulses end two edges after the release and
   // the first divided period after reset is a full one. The keep attribute stops
   // synthesis from merging the identical half registers, because each gate
   // needs its own pair placed beside it.
   (* keep *)
   always @(posedge clk_core) begin
-    half_decode_estimator <= ~count[0] & ~suppress & ~core_reset;
-    half_decode_estimate_table <= ~count[0] & ~suppress & ~core_reset;
-    half_decode_user_table <= ~count[0] & ~suppress & ~core_reset;
-    qtr_decode_output <= (count == 2'd0) & ~suppress & ~core_reset;
+    half_decode_estimator <= ~count[0] & ~suppress & ~force_open;
+    half_decode_estimate_table <= ~count[0] & ~suppress & ~force_open;
+    half_decode_user_table <= ~count[0] & ~suppress & ~force_open;
+    qtr_decode_output <= qtr_next & ~force_open;
   end
 
   // gate enables
   (* keep *)
   always @(posedge clk_core) begin
-    half_enable_estimator <= half_decode_estimator | core_reset;
-    half_enable_estimate_table <= half_decode_estimate_table | core_reset;
-    half_enable_user_table <= half_decode_user_table | core_reset;
-    qtr_enable_output <= qtr_decode_output | core_reset;
+    half_enable_estimator <= half_decode_estimator | force_open;
+    half_enable_estimate_table <= half_decode_estimate_table | force_open;
+    half_enable_user_table <= half_decode_user_table | force_open;
+    qtr_enable_output <= qtr_decode_output | force_open;
   end
 
   // divider gates
@@ -159,6 +187,7 @@ module usrx_clocking (
 
   always @(posedge clk_qtr_output) begin
     qtr_reset <= core_reset;
+    qtr_reset_late <= qtr_reset;
   end
 
 endmodule
