@@ -78,10 +78,7 @@
       "+test=orders",
       "+test=apb_tables",
       "+test=arming",
-      "+test=apb_latency",
-      "+test=channel_status",
-      "+test=llr_drain",
-      "+test=rearm_loss"
+      "+test=apb_latency"
     ],
     "timescale": "1ns/1ps"
   },

@@ -84,6 +84,15 @@ model = ["tb/macros/fakeram7_2048x39.v"]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
 
+# The bench allows twelve runs, so the cases added with the RTL mends of
+# release 1.1 run as a second bench of the same testbench. It counts for
+# bench, coverage and mutants, but gatesim does not run it.
+[[extra_bench]]
+top = "usrx_tb"
+files = ["tb/usrx_apb_driver.v", "tb/usrx_llr_monitor.v", "tb/usrx_tb.v"]
+timescale = "1ns/1ps"
+plusargs = ["+test=channel_status", "+test=llr_drain", "+test=rearm_loss"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
