@@ -663,14 +663,16 @@ class Model:
 
 def divider_phases(length, rises, resets, start_phase=0):
     """Expected div_phase for cycles 0..length-1; 4 marks a cycle that is not checked."""
-    phase = [(start_phase + u) % 4 for u in range(length + 16)]
-    checked = [True] * (length + 16)
+    phase = [(start_phase + u) % 4 for u in range(length + 40)]
+    checked = [True] * (length + 40)
 
     def restart(origin, value):
         for u in range(max(origin, 0), len(phase)):
             phase[u] = (value + u - origin) % 4
 
-    events = sorted([(t, -1) for t in rises] + list(resets), key=lambda event: (event[0], event[1] is not None and event[1] >= 0))
+    # A rise sampled up to t1+1 still counts, so it goes ahead of its reset.
+    events = sorted([(t, -1) for t in rises] + list(resets),
+                    key=lambda event: event[0] if event[1] == -1 else event[0] + 1.5)
     for t, release in events:
         if release == -1:
             if phase[t + 4] == 0:
@@ -678,10 +680,16 @@ def divider_phases(length, rises, resets, start_phase=0):
             for u in range(max(t + 4, 0), t + 8):
                 phase[u] = 3
             restart(t + 8, 0)
+        elif t <= 0:
+            # start-up reset, long enough for the forced pulses to run
+            for u in range(0, release + 3):
+                phase[u] = 0
+            phase[release + 3] = 3
+            restart(release + 4, 0)
         else:
-            for u in range(max(t + 1, 0), t + 3):
-                checked[u] = False
-            for u in range(max(t + 3, 0), release + 3):
+            zeros = [u for u in range(t + 2, len(phase)) if phase[u] == 0]
+            forced = zeros[1]
+            for u in range(forced, release + 3):
                 phase[u] = 0
             phase[release + 3] = 3
             restart(release + 4, 0)

@@ -3,8 +3,8 @@
 // decode register and one enable register and still open for the right core
 // edge. A div_sync rise loads the count, and when that moves the phase we keep
 // both dividers closed for four cycles, so no divided period gets shorter. At
-// reset entry the dividers run on to the second phase-0 cycle, where clk_qtr
-// takes its first reset edge, and the gates are forced open from there.
+// reset entry the dividers run on to the second phase-0 cycle at or after
+// t1+2, and the gates are forced open from there.
 module usrx_clocking (
   input clk_core,
   input core_rst_n,
@@ -34,7 +34,8 @@ module usrx_clocking (
   reg suppress;
   reg qtr_soon;
   reg forced;
-  reg qtr_reset_late;
+  reg qtr_taken;
+  reg qtr_taken_late;
   reg [1:0] phase_first;
   reg [1:0] phase_second;
   reg [1:0] phase_last;
@@ -73,18 +74,18 @@ module usrx_clocking (
 
   // forced pulses
   // The count runs on through reset entry. qtr_soon marks the cycle two before
-  // a phase-0 cycle, and qtr_reset is high there only once an earlier clk_qtr
+  // a phase-0 cycle, and qtr_taken is high there only once an earlier clk_qtr
   // edge has taken the reset, so the gates are forced open after the second
-  // phase-0 cycle at or after t1+2, the first reset edge of clk_qtr.
+  // phase-0 cycle at or after t1+2.
   assign qtr_next = (count == 2'd0) & ~suppress;
 
   always @(posedge clk_core) begin
     qtr_soon <= qtr_next;
   end
 
-  // At power-up count is unknown, so the second qtr_reset stage also starts
+  // At power-up count is unknown, so the second qtr_taken stage also starts
   // the force. In a running entry it rises only after the force has begun.
-  assign force_start = (qtr_soon & qtr_reset) | qtr_reset_late;
+  assign force_start = (qtr_soon & qtr_taken) | qtr_taken_late;
   assign force_open = core_reset & (forced | force_start);
 
   always @(posedge clk_core) begin
@@ -186,8 +187,15 @@ module usrx_clocking (
   end
 
   always @(posedge clk_qtr_output) begin
+    qtr_taken <= core_reset;
+    qtr_taken_late <= qtr_taken;
+  end
+
+  // The LLR output takes its reset from a clk_core register, a 1 ns path, so
+  // that llr_valid falls at the first decoder edge from t1+3 on. A reset
+  // registered on clk_qtr would act one decoder edge later, up to t1+9.
+  always @(posedge clk_core) begin
     qtr_reset <= core_reset;
-    qtr_reset_late <= qtr_reset;
   end
 
 endmodule
