@@ -1,12 +1,13 @@
 // The reorder follows each channel's writer in write order. It keeps a read
 // position per channel, issues lookups round-robin over the channels that
-// have unread words, at most four in flight, and matches the in-order results
+// have unread words, at most eight in flight, and matches the in-order results
 // to a small queue of channel and position. A user minislot is read from its
 // buffer, checked against overwrite in the cycle after the grant, passed
 // through the two register stages of the read mux and held for the equalizer.
 // One minislot is in flight at a time, from its read to its hand-over, which
 // keeps the error descriptors in order with the words and is still well above
-// the rate the equalizer can take.
+// the rate the equalizer can take. A loss is counted when its error descriptor
+// reaches the hand-over register, from where it is always sent.
 module usrx_reorder #(
     parameter CHANNELS = 8,
     parameter MINISLOT_W = 400
@@ -32,7 +33,10 @@ module usrx_reorder #(
 );
 
     localparam GROUPS = (CHANNELS + 3) / 4;
-    localparam DEPTH = 4;
+    // Lookups in flight, no more than the result queue holds, because that
+    // queue has no back pressure
+    localparam DEPTH = 8;
+    localparam INDEX_W = 3;
 
     integer k;
 
@@ -101,9 +105,9 @@ module usrx_reorder #(
     wire [CHANNELS-1:0] flight_hold = flight_channel & {CHANNELS{flight_active}};
 
     // lookup queue state
-    reg [1:0] queue_head;
-    reg [1:0] queue_tail;
-    reg [2:0] queue_count;
+    reg [DEPTH-1:0] queue_head;
+    reg [INDEX_W-1:0] queue_tail;
+    reg [INDEX_W:0] queue_count;
 
     // round-robin arbitration
     reg act_valid;
@@ -186,11 +190,17 @@ module usrx_reorder #(
     wire [CHANNELS-1:0] check_loss_channel = flight_channel & {CHANNELS{check_loss}};
     wire [CHANNELS-1:0] drop = restart | check_loss_channel | act_loss_channel;
 
+    // A loss found at issue is counted only when its descriptor is loaded for
+    // hand-over, because a restart or a later loss of the channel drops the
+    // descriptor while it is queued.
+    wire error_loss = error_pending & ~flight_cancel;
+    wire [CHANNELS-1:0] error_loss_channel = flight_channel & {CHANNELS{error_loss}};
+
     always @(posedge clock) begin
         if (reset) begin
             loss_event <= {CHANNELS{1'b0}};
         end else begin
-            loss_event <= check_loss_channel | act_loss_channel;
+            loss_event <= check_loss_channel | error_loss_channel;
         end
     end
 
@@ -225,7 +235,9 @@ module usrx_reorder #(
 
     // lookup queue
     // An entry is marked dropped when its channel loses data or restarts. Its
-    // result, if any, is still taken from the table unit and thrown away.
+    // result, if any, is still taken from the table unit and thrown away. The
+    // head pointer is one-hot, so the head's flags on the result_ready path
+    // are one AND-OR deep.
     reg [2:0] queue_channel [0:DEPTH-1];
     reg [23:0] queue_position [0:DEPTH-1];
     reg [DEPTH-1:0] queue_error;
@@ -236,7 +248,7 @@ module usrx_reorder #(
 
     always @(posedge clock) begin
         for (k = 0; k < DEPTH; k = k + 1) begin
-            if (push && queue_tail == k[1:0]) begin
+            if (push && queue_tail == k[INDEX_W-1:0]) begin
                 queue_channel[k] <= act_index;
                 queue_position[k] <= act_overrun ? act_writer : act_reader;
                 queue_error[k] <= act_overrun;
@@ -249,28 +261,40 @@ module usrx_reorder #(
 
     always @(posedge clock) begin
         if (reset) begin
-            queue_head <= 2'd0;
-            queue_tail <= 2'd0;
-            queue_count <= 3'd0;
+            queue_head <= {{(DEPTH-1){1'b0}}, 1'b1};
+            queue_tail <= {INDEX_W{1'b0}};
+            queue_count <= {(INDEX_W+1){1'b0}};
         end else begin
             if (push) begin
-                queue_tail <= queue_tail + 2'd1;
+                queue_tail <= queue_tail + {{(INDEX_W-1){1'b0}}, 1'b1};
             end
             if (pop) begin
-                queue_head <= queue_head + 2'd1;
+                queue_head <= {queue_head[DEPTH-2:0], queue_head[DEPTH-1]};
             end
-            queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+            queue_count <= queue_count + {{INDEX_W{1'b0}}, push} - {{INDEX_W{1'b0}}, pop};
         end
     end
 
     // result handling
     reg [CHANNELS-1:0] restart_pending;
 
-    wire [2:0] head_channel = queue_channel[queue_head];
-    wire [23:0] head_position = queue_position[queue_head];
-    wire head_valid = queue_count != 3'd0;
-    wire head_error = queue_error[queue_head];
-    wire head_drop = queue_drop[queue_head];
+    reg [2:0] head_channel;
+    reg [23:0] head_position;
+
+    always @(*) begin
+        head_channel = 3'd0;
+        head_position = 24'd0;
+        for (k = 0; k < DEPTH; k = k + 1) begin
+            if (queue_head[k]) begin
+                head_channel = head_channel | queue_channel[k];
+                head_position = head_position | queue_position[k];
+            end
+        end
+    end
+
+    wire head_valid = queue_count != {(INDEX_W+1){1'b0}};
+    wire head_error = |(queue_error & queue_head);
+    wire head_drop = |(queue_drop & queue_head);
     wire result_user = result_data[87:81] != 7'h7f;
     wire slot_free = ~flight_active & ~minislot_valid;
 
