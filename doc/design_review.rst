@@ -163,9 +163,14 @@ Second review
        entry that survives the reset.
      - serious
      - core_rst_n passes a plain two-stage synchronizer for assertion and
-       release; each divided domain takes a registered reset on its own
-       clock; the minimum reset length is 16 core cycles.
-     - bench run ``core_reset``; sign-off crossings check
+       release, and the minimum reset length is 16 core cycles. At entry the
+       dividers keep the running phase until the second phase-0 cycle at or
+       after t1+2, clk_half takes its reset on its own clock and the LLR
+       output from a clk_core register, so every divided period up to the
+       forced pulses is nominal (row D1 gives the case that the first form of
+       this fix missed).
+     - divider phase check (periods around every reset entry, at every
+       phase); bench run ``core_reset``; sign-off crossings check
    * - C5
      - ASAP7 is a FinFET process, so the estimate table cannot be turned a
        quarter, and upright it does not fit a 138 um core.
@@ -775,3 +780,61 @@ Findings on release 1.0
        run without swap has been recorded; the route memory item stays
        open.
      - run record "make signoff from a clean checkout"
+
+Findings on the RTL of release 1.0
+----------------------------------
+
+Four defects of the released RTL were shown at the ports or in simulation of
+the RTL. Each row gives the case, the mend and the test that fails on the
+released RTL and passes on the mended one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - At core reset entry the divider gates were forced open one divided
+       edge before half_reset and qtr_reset acted, so at every entry phase a
+       clk_half edge came 1.0 ns after one at which the estimator still
+       worked. Both tables captured at it (in the case core_reset, the
+       estimate table's write-back of channel 0 minislot 63), and clk_qtr
+       had a working edge off the decoders' grid.
+     - serious
+     - The dividers run on through entry to the second phase-0 cycle at or
+       after t1+2 before the force, clk_half resets from its second edge
+       from t1+2, and the LLR output resets at the first phase-0 edge from
+       t1+3 from a clk_core register, so that llr_valid is low by the eighth
+       edge of the reset at every phase.
+     - divider phase check (63 short periods on the released RTL); bench run
+       ``core_reset``
+   * - D2
+     - At the full input rate with every minislot a user minislot of order
+       12, a backlog drained at 92 to 94% of one beat per clk_qtr cycle,
+       because four lookups in flight cannot supply a user minislot every 8
+       core cycles when each waits behind queued records. Decoders that take
+       86% of clk_qtr cycles then lose data.
+     - serious
+     - Eight lookups in flight and an eight-entry lookup result queue. The
+       APB bound is unchanged, since lookups enter under the same admission
+       limit.
+     - bench run ``llr_drain`` (an unlisted error beat on the released RTL)
+   * - D3
+     - Between a symbol's last word and the next subcarrier 0,
+       CHANNEL_STATUS read 256 words behind (0x01000001 after 512 words).
+     - minor
+     - Symbol count and minislot both come from the writer position.
+     - bench run ``channel_status``; the last read of ``workload``
+   * - D4
+     - A re-arm 30 to 70 cycles after llr_ready rose, while other channels'
+       beats filled the bus, dropped the queued error descriptor of a loss
+       that LOSS_STATUS and LOSS_COUNT had already counted.
+     - minor
+     - A loss is counted when its descriptor is loaded for hand-over, from
+       where it is always sent.
+     - bench run ``rearm_loss`` (LOSS_COUNT 1 without its beat on the
+       released RTL)

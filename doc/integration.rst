@@ -309,13 +309,19 @@ numbered by the rising edge that starts it:
      - t+8
      - Phase 0: the first LLR bus edge of the new alignment.
    * - ``core_rst_n`` first sampled low at t1
-     - t1+1, t1+2
-     - Normal running.
+     - t1+1 to F-1
+     - The running phase goes on, with a hold window in progress and the
+       alignment of a rise first sampled up to t1+1. clk_core registers are
+       reset at t1+2, clk_half registers at the second clk_half edge from
+       t1+2, and the LLR output at the first phase-0 edge from t1+3, so
+       ``llr_valid`` is low from there. Every divided period is nominal.
    * -
-     - from t1+3
-     - The divided clocks pulse on every core edge and ``div_phase`` reads 0.
-       clk_core registers are reset at the second core edge after t1, the
-       divided ones at the fourth.
+     - F
+     - The second phase-0 cycle at or after t1+2 (t1+6 to t1+9 without an
+       alignment). ``div_phase`` reads 0 from here.
+   * -
+     - from F+1
+     - The divided clocks pulse on every core edge.
    * - ``core_rst_n`` first sampled high at t0
      - t0
      - Last cycle of the internal reset.

@@ -248,8 +248,8 @@ Error beats
 ~~~~~~~~~~~
 
 When words of a channel are overwritten before they are read, the block sends
-one error beat for that channel after every such loss, whether or not a block
-is open:
+an error beat for that channel after the loss, whether or not a block is
+open:
 
 .. list-table::
    :header-rows: 1
@@ -278,8 +278,12 @@ is open:
 Output resumes at the writer's position at the moment of the loss: the first
 minislot sent after the error beat is the first user minislot at or after that
 position. Every minislot between the last one sent and the resume position is
-lost. Each loss also sets the channel's bit in LOSS_STATUS and adds one to its
-LOSS_COUNT.
+lost. Each loss whose error beat is sent sets the channel's bit in LOSS_STATUS
+and adds one to its LOSS_COUNT. When the channel is re-armed before that beat
+is sent, the loss is dropped with the unread words and is not counted, and the
+re-arm's beat closes any open block. Two losses of one channel that meet
+before the first one's beat is sent give one beat, with the later resume
+position, and count once.
 
 Registers
 ---------
@@ -394,7 +398,8 @@ already written are still sent.
 When a channel is armed or re-armed, its unread words are dropped and its
 reorder position set to the new writer's start. If a block of that channel was
 open, it is closed by an error beat whose resume position is symbol 0,
-minislot 0. Arming is not counted as a loss. A minislot completed within five
+minislot 0. Arming is not counted as a loss, and neither is a loss whose
+error beat has not been sent when the channel is re-armed. A minislot completed within five
 core cycles before an arm or disarm takes effect may or may not update its
 table entries and be sent.
 
@@ -439,6 +444,9 @@ Where requests meet
      - Loss, error beat, LOSS_STATUS and LOSS_COUNT as above
    * - Arm and disarm of one channel in one write
      - Arming wins
+   * - Re-arm and a loss of that channel whose error beat is not yet sent
+     - The re-arm wins: the loss is not counted, and the re-arm's beat closes
+       the block
    * - LOSS_STATUS write-1-to-clear and a new loss of that channel
      - The loss wins: the bit stays set and LOSS_COUNT is 1
    * - ``div_sync`` rise during an alignment
@@ -462,8 +470,10 @@ Resets alone
      - What it does
    * - ``core_rst_n`` alone
      - Every clk_core register is reset at the second core edge after the pin
-       is first sampled low, and every clk_half and clk_qtr register at the
-       fourth: channels disarmed, positions and counts 0,
+       is first sampled low, every clk_half register at the fourth or fifth
+       and the LLR output at the third to sixth, each at a nominal edge of its
+       clock and later while a ``div_sync`` hold window is in progress:
+       channels disarmed, positions and counts 0,
        queues empty, settings at their reset values, ``llr_valid`` low. A beat
        held on the LLR bus is dropped. Maps, buffers and tables keep their
        contents. FFT input is ignored until a channel is armed. APB accesses

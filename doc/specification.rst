@@ -157,27 +157,47 @@ divided registers take their last reset edge at ``t0+2`` and their first
 functional edge at ``t0+4``, so even the first divided period after reset is a
 full one. The ``div_sync`` sample register is cleared by reset, so a
 ``div_sync`` held high across reset counts as one rise, first sampled at
-``t0+2``. When ``core_rst_n`` is first sampled low at ``t1``, the forced pulses
-start with cycle ``t1+3``; cycles ``t1+1`` and ``t1+2`` run normally.
+``t0+2``.
+
+Entry into reset keeps every divided period at its nominal length. When
+``core_rst_n`` is first sampled low at ``t1``, the dividers keep the running
+phase, and a hold window in progress goes on there, as does the alignment of
+a rise first sampled up to ``t1+1``. clk_half takes the reset at its first edge
+at or after ``t1+2`` and resets its registers from its next edge, 2 ns later.
+The clk_qtr registers are reset at the first phase-0 edge from ``t1+3`` on,
+from a clk_core register. The forced pulses start after cycle ``F``, the
+second phase-0 cycle at or after ``t1+2``, and ``div_phase`` reads 0 from
+``F``. Without an alignment ``F`` is ``t1+8``, ``t1+7``, ``t1+6`` or ``t1+9``
+for ``ph(t1)`` = 0, 1, 2 or 3. For example, with ``ph(t1)`` = 3 the clk_half
+edges at ``t1+1`` and ``t1+3`` still work, its registers are reset from
+``t1+5``, clk_qtr has a working edge at ``t1+1`` and a reset edge at ``t1+5``,
+and the forced pulses start with cycle ``t1+10``. A table write and an LLR
+output change at reset entry therefore get their full period, and the LLR
+outputs change only at phase-0 edges until the forced pulses start.
 
 The divider is built from a two-bit counter ``count`` that runs three cycles
 ahead of the gates (``count`` in cycle ``u`` equals ``ph(u+3)``), a decode
 register and an enable register for each gate, so that every enable passes the
 same two registers. Reset forces the gates open at the enable register, one
-register after the decode. ``div_phase`` is ``count`` delayed by three
-registers, and reads 3 through a hold window and 0 in the cycles that reset
-forces.
+register after the decode. The force starts two cycles before ``F``, when
+``count`` shows a phase-0 cycle two cycles ahead after a clk_qtr edge has
+already taken the reset. A second register of that clk_qtr reset also starts
+it, which matters only at power-up, where ``count`` is unknown. ``div_phase``
+is ``count`` delayed by three registers, and reads 3 through a hold window
+and 0 in the cycles that reset forces.
 
 Two simulations hold the dividers to these rules. The divider phase check
 (``make divider-phase``) runs the clocking unit alone, with the kit's ICG
-model, through five resets and about 200 ``div_sync`` rises: single rises
+model, through 15 resets and about 200 ``div_sync`` rises: single rises
 at every offset, rises inside and just before a hold window, repeated and
-random rises, ``div_sync`` held high, held across a reset, and rising in the
-first cycle after a release. Cycle by cycle it compares ``div_phase`` and
-the edges of every divider gate with the reference model's phase, checks
-that no divided period is shorter than nominal and that the gates of one
-clock agree, and fails when any of these cases is missing from the
-stimulus. It sees no traffic. The bench's ``div_sync`` run aligns the
+random rises, ``div_sync`` held high, held across a reset, rising in the
+first cycle after a release, and reset entries at every phase and inside hold
+windows. Cycle by cycle it compares ``div_phase`` and the edges of every
+divider gate with the reference model's phase, checks that no divided period
+is shorter than nominal, including every period around a reset entry that
+starts at an edge where the domain's registers still work, and that the
+gates of one clock agree, and fails when any of these cases is missing from
+the stimulus. It sees no traffic. The bench's ``div_sync`` run aligns the
 dividers about ten times, held, repeated and in pulses of one cycle, while
 two channels carry traffic, and checks ``div_phase`` against the model in
 every cycle and every LLR beat against the model's.
@@ -188,8 +208,10 @@ Resets
 ``core_rst_n`` passes through a plain two-stage synchronizer on clk_core
 (``usrx_synchronizer``) for both assertion and release, so every reset in the
 core family is synchronous and is released at a known edge. The synchronized
-reset is registered once more into each divided domain on that domain's own
-clock. ``core_rst_n`` must stay low for at least 16 core cycles. No register
+reset is registered once more for each divided domain: on clk_half for the
+estimator and both tables, and on clk_core for the LLR output, whose reset
+reaches its clk_qtr registers over a 1 ns path (section Divider phase gives
+the edges). ``core_rst_n`` must stay low for at least 16 core cycles. No register
 in the core family has an asynchronous reset, because no ASAP7 scan flop has
 one.
 
@@ -509,8 +531,12 @@ operation per four core cycles, so a record always finds room and is never
 delayed.
 
 An APB operation waits behind the operations already queued and the records
-that arrive before it is admitted, and no lookup can pass it. At most eight of
-the queued operations can have entered under the admission limit, and records
+that arrive before it is admitted, and no lookup can pass it. A lookup enters
+under the same admission limit, so the lookups in flight do not raise the
+occupancy, and at most eight of the queued operations can have entered under
+that limit, whatever their kind. A backlog at the reorder keeps the queue at
+the limit, since the reorder offers a lookup whenever an entry frees, so an
+access during a catch-up often meets the worst case below. Records
 add at most eight in any 64 cycles while the queue drains sixteen, so no more
 than 16 operations are ahead of it, or 64 core cycles. The request crossing,
 decode, estimator pipeline and response take 16 more core cycles. The pclk
@@ -586,12 +612,14 @@ result to the next operation. This holds by construction, because the slot
 counter allows a read only in slot 0 of the estimate table and slot 1 of the
 user table, and a write only in the other slot.
 
-Lookups return, in order, through a 4-entry queue to the reorder: the code,
+Lookups return, in order, through an 8-entry queue to the reorder: the code,
 last bit, estimate, the user's slope and frequency, and the order and scale of
 the set that the entry's select bit names. The user fields are those in the
 table when the lookup reaches the estimator, so they include every update of
 that user that entered the queue before the lookup, and may include later
 records of the same symbol. For a probe or unused entry the user fields read 0.
+The queue has no back pressure, so it holds as many results as the reorder
+allows lookups in flight.
 
 Reorder and overwrite
 ~~~~~~~~~~~~~~~~~~~~~
@@ -599,8 +627,15 @@ Reorder and overwrite
 The reorder keeps a read position ``R`` per channel, from 0 at arming. A
 channel is ready when ``R < W``. The reorder takes ready channels in
 round-robin order and issues a lookup of ``(channel, R mod 256)``, with at most
-four lookups in flight. Because a record enters the queue in the same cycle as
+eight lookups in flight. Because a record enters the queue in the same cycle as
 its word is written, the lookup always follows the record of its minislot.
+
+A lookup's round trip, from issue to its result at the reorder, averages about
+25 core cycles and reaches about 50 when the operation queue is at its
+admission limit (eight operations ahead, 32 core cycles, then the estimator's
+frame and the result queue). The output takes a user minislot every 8 core
+cycles, so a backlog needs seven lookups in flight, and eight drain it at one
+beat per clk_qtr cycle at the full input rate.
 
 When the result returns, a minislot whose code is not a user is skipped. For a
 user minislot the word is read from the channel's buffer, where the writer has
@@ -609,7 +644,11 @@ word is intact if ``W - R <= 256`` in the cycle the read is granted. If it is
 not, the data is lost: the reorder moves ``R`` to ``W``, drops the channel's
 results still in flight, and sends one error descriptor, which becomes an
 ``llr_error`` beat carrying the position where output resumes. The same holds
-when a channel is found with ``W - R > 256`` at issue.
+when a channel is found with ``W - R > 256`` at issue. The loss is counted in
+LOSS_STATUS and LOSS_COUNT when its descriptor is loaded for hand-over,
+because from there it is always sent. A re-arm, or a later loss of the same
+channel, drops a descriptor that is still queued, and that loss is then not
+counted.
 
 Blocks: each channel has an open flag and the open block's user. A minislot is
 the first of a block when no block is open, and closes the block when its last
