@@ -102,3 +102,4 @@ export SKIP_REPORT_METRICS = 1
 # Timing is repaired after the tree and again after global route with its
 # parasitics, which the project Makefile runs with the slow corner alone.
 export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
