@@ -284,6 +284,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 routed_spef $::env(RESULTS_DIR)/6_0_routed.spef $::env(RESULTS_DIR)/6_0_${phase}_routed.spef
 read_spef $::env(RESULTS_DIR)/6_0_${phase}_routed.spef
+
+# Port budgets from the routed clock arrivals
+# The SDC's port budgets take a reference register at the mean clock
+# arrival when they are read. Read before the extraction, they took one
+# 14.5 ps early at SS, so fft_i[8] read +11.5 ps of setup here and -3.0 ps
+# at sign-off (clean run of commit d72e2d9). The SDC is read again on the
+# extracted arrivals, then the SPEF, since the SDC's loads undo it.
+read_sdc $::env(USRX_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_0_${phase}_routed.spef
 report_slack "$phase before"
 
 # Repair with the flow's cell choice
