@@ -116,8 +116,7 @@ register.
 The divider gates are leaf drivers. The RTL has one gate for each group of
 divided registers (``u_half_gate_estimator``, ``u_half_gate_estimate_table``,
 ``u_half_gate_user_table``, ``u_qtr_gate_output`` inside ``u_clocking``), and
-the clock tree script copies each of them, like any clock gate, into leaf
-drivers beside the clk_core leaf drivers of the same region.
+the clock tree script hangs each of them from the clk_core tap of its region.
 No clock gate is ever put in series with a divider gate: registers with an
 enable in a divided domain are not clock gated.
 
@@ -776,13 +775,11 @@ Clock tree
 ~~~~~~~~~~
 
 clk_core enters at the middle of the west edge. Its tree has three parts: a
-trunk from the pin to the centroid of the leaf drivers, a distribution of our
-own from there, and one level of leaf drivers below it. The flow places the
-leaf drivers first, then builds the trunk and the distribution on the placed
-database before the tool's tree builder runs, and the tree builder then
-builds the pclk tree alone. Every leaf driver sits below the same number of
-node buffers, and only a branch of more than 150 um adds a stage, a
-repeater (one on the packed floorplan, on the root's east branch).
+trunk from the port to the centre of the sinks, a balanced distribution from
+there built by the tool's tree builder, and one level of leaf drivers below
+it, placed by the flow before the tree is built. The tree builder sees only
+the leaf drivers' inputs as sinks, so it balances them, and every register
+then sits exactly one leaf driver below a balanced point.
 
 Leaf drivers
     Every register belongs to a cluster of at most 16 registers within 20 um
@@ -801,41 +798,16 @@ Leaf drivers
     of the same region, and no gate is ever in series with another.
 
 Trunk
-    An SLVT BUFx16f stands at the pin, and the trunk runs from it to the
-    centroid of the leaf drivers (x = 165 um, y = 59 um), with a repeater of
-    the same kind wherever a run would exceed 150 um. On the packed
-    floorplan that is one repeater, at x = 68 um. The specification's port
-    driver (BUFx2) drives every input, the clock pin too, so its delay into
-    the first trunk buffer (23 ps at SS) counts into every arrival.
+    A chain of LVT BUFx16f runs from the clk_core pin along the middle of
+    the strip to the centre of the leaf drivers, one every 150 um. The
+    specification's port driver (BUFx2) drives every input, the clock pins
+    too, so its delay into the first trunk buffer (about 30 ps at SS) counts
+    into every arrival.
 
 Distribution
-    The root buffer at the trunk's end drives four branches, and every node
-    below does the same for four levels, so 256 last-level buffers drive 17
-    or 18 leaf drivers each. A node cuts its leaf drivers into four parts of
-    nearly equal count by two cuts in turn, and each part gets its node
-    buffer at the part's centroid. A cut is balanced, across the axis that
-    leaves the smaller sum of the two parts' half perimeters, unless an
-    empty gap of 5 um or more lies within a twentieth of the count of the
-    balanced position. Then it takes the widest such gap, which is a
-    channel wall or a macro, so parts follow the channels of the SRAM row.
-    A branch longer than 150 um gets repeaters, north or south first when
-    it leaves the SRAM row, so that no stage drives more than 150 um of
-    wire. Every distribution buffer is an SLVT BUFx16f (BUFx12f at a last
-    level of eight leaf drivers or fewer, which the packed floorplan does
-    not have). A stage of the same structure costs about 33 ps at SS in LVT
-    and 26 ps in SLVT. The 345 SLVT buffers (341 nodes, two trunk buffers,
-    one branch repeater and the SRAM feed) are 0.3% of the block's 129,000
-    cells. A buffer whose point falls in
-    a macro or its 2.5 um halo is moved to the nearest edge of that halo
-    inside the core, and detailed placement then legalizes it. The trunk
-    and the upper levels (not the last level's nets) are routed on M6 and
-    M7 at 160 nm width, with the spacing that the LEF's table asks beside
-    a wire of that width (72 nm). The technology LEF allows widths of 32,
-    160, 288, 416 and 544 nm on those layers, and the sign-off deck bars
-    any even multiple of the 32 nm minimum (rules M6.W.3 and M7.W.3),
-    which a double width of 64 nm broke. 160 nm is five times the minimum,
-    with a fifth of its resistance. A rule spacing of 96 nm on top
-    overflowed the clock layers in global route.
+    The tool's tree builder runs on the trunk's last net and the pclk port
+    net only, with BUFx8, BUFx12f and BUFx16f in LVT, clock wires on M6 and
+    M7 and double width and spacing on the upper half of the levels.
 
 SRAM clocks
     Each SRAM asks about 50 ps of hold on every input in its typical-only
@@ -846,24 +818,16 @@ SRAM clocks
     channels. Once the tree is built, each SRAM's leaf driver therefore
     takes its clock from an earlier point of the same tree: the nearest
     ancestor net whose arrival at SS is at least 90 ps ahead of the driver's
-    own input, plus the estimated delay of the branch from there, through
-    an SLVT BUFx16f beside that net's driver. Where that ancestor is the root, the
-    branch starts at an SRAM feed buffer instead, which stands beside the
-    root and is fed in parallel with it, so the ten branch inputs load no
-    stage of the tree. Hung on the root itself, they slowed its stage by
-    5 ps for every register, and hung on the root's input, 19.6 ps. The
-    branch runs north first, then east or west, with a repeater of the
-    same kind at least every 100 um, on the tree's wide-wire rule.
+    own input, plus the estimated delay of the branch from there, through a
+    BUFx12f beside that net's driver. The branch runs north first, then
+    east or west, with a repeater of the same kind at least every 100 um.
     Driven by one buffer, the routed branches of 214 um and more lost 76 to
     108 ps to their wires at SS and left the estimate table's divider gate
     at 326 ps of clock slew. A repeated stage of 90 to 100 um costs about
-    27 ps at SS with LVT BUFx12f, and the estimate is 27 ps a stage plus
-    0.09 ps a micron. In SLVT BUFx16f the SRAMs come 5 to 15 ps earlier
-    still. On the packed floorplan the SRAM clocks arrive at 215 to 295 ps
-    at SS, against mean register arrivals of 306 ps on clk_core and 328 ps on
-    clk_half (placement parasitics, trial s3 of the run record "Wide clock
-    wires, SRAM branches and the hold estimate"). The estimate table gains
-    least, since its branch from the root runs 360 um. Write setup into
+    27 ps at SS, and the estimate is 27 ps a stage plus 0.09 ps a micron.
+    On the packed floorplan the SRAM clocks come 80 to 118 ps earlier than
+    their leaf drivers' own inputs at SS, at 273 to 320 ps against a mean
+    register arrival of 375 ps (placement parasitics). Write setup into
     the SRAMs kept at least 344 ps at SS before the advance, and the read
     paths out of them gain what it takes. The SRAM clock pins count in no
     register skew or insertion figure; the clock report lists their
@@ -875,131 +839,64 @@ Hold repair
     platform's pattern for weak cells bars everywhere else. With the SRAM
     clocks advanced, the two sessions inserted 3,560 cells with the delay
     cells and 5,923 without them (13,886 before the advance), and 3,222
-    once the SRAM branches were repeated. They estimate clock wires on the
-    layer of the tree (M7), as the clock tree step does: with the
-    platform's clock wire of 51 ohm/um, which slows long clock wires about
-    fourfold, they put 3,349 cells on the own distribution and filled a
-    pin channel window to 70.9%; with M7, 1,409 (trials s4 and s3 of the
-    same record).
+    once the SRAM branches were repeated.
 
 Timing ECO
     The routed block is repaired in place, one corner a session: first any
     SRAM branch still longer than the spacing gets its repeaters, then
-    slew, setup (5 ps margin) and hold (8 ps) at SS, then hold at FF, each
-    on the routed block's extracted parasitics. Only new and resized cells
-    move, and only the nets they touch lose their wires. A last session
-    routes those nets again, together with every net on the wide-wire rule:
-    the router reads a kept wire at its layer's default width, so a kept
-    160 nm clock wire would get neighbours on the adjacent track. The wide
-    nets keep the main global route's guides: routed on the session's own
-    guides they moved partly to narrow M3 to M5 and added 24.6 ps to
-    clk_core's latest arrival at SS. Even on the main route's guides they
-    come out up to 16 ps later at the SRAMs than the clocks that the
-    repair was made on, which leaves hold misses at FF on the symbol
-    buffers' write pins; the wide wires must instead be kept through the
-    ECO (open, listed as eco_clock_reroute). On the
-    clean build of release 1.0 the repair took 3 slew buffers, 2 cell swaps
-    and 5 hold cells at SS and 349 hold cells at FF. The hold margin was
-    2 ps up to commit 9b9cd7d, whose final database missed hold at FF by
-    2.6 ps on an input port path that the ECO's estimate of the changed nets
-    had passed; 8 ps covers that estimate's error.
+    threshold-voltage swaps for hold at FF and for setup and hold at SS,
+    then slew, setup (5 ps margin) and hold (5 ps) at SS, then hold at FF,
+    each on the routed block's extracted parasitics. The port budgets are
+    read on the extracted clock arrivals, because their reference register
+    is picked when the SDC is read. Only new and resized cells move, and
+    only the nets they touch lose their wires. A last session routes those
+    nets again, and once more with the nets of any pin that it left without
+    access. The hold margin covers the 4.6 ps by which the ECO's estimate of
+    a changed net once fell short of its extracted figure. On the clean
+    build of release 1.1 the ECO swapped 311 cells at FF and 62 at SS and
+    added 2 slew buffers at SS and 8 hold cells at FF, and routed 20 nets.
 
-The insertion budget follows from the stages of the farthest leaf. A chain
-of LVT clock buffers on M7 at double width, estimated at SS, costs 43 to
-44 ps per 150 um segment (29 ps per 100 um). In SLVT, a BUFx16f with about
-100 um of M7 and one load costs 24 to 26 ps and its wire 10 to 12 ps, a node
-driving four branches of 30 to 75 um costs 22 to 29 ps and its wires 2 to
-11 ps, and a last-level buffer with 18 leaf drivers 28 ps and its wires
-3 to 5 ps. The farthest leaf in delay is a symbol buffer write register in
-the pin channel of symbol buffers 6 and 7, reached through the east
-branch, whose 153 um to its first node (147 um east and 6 um south) takes a
-repeater. The west branch runs 139 um without one. The table gives
-each of its stages, measured on the placed block with placement parasitics
-(the clock report's stage table).
+The insertion budget follows from a measured trunk segment and the tree's
+levels. A chain of LVT clock buffers on M7 at double width, estimated at SS,
+costs 43 to 44 ps per 150 um segment (BUFx12f and BUFx16f, 29 ps per 100
+um, 42 to 46 ps of slew), and 27 ps per 100 um at 200 um spacing with 63 to
+68 ps of slew. M6 runs east and west and costs about 30 ps per 100 um. About
+2,000 leaf drivers need three or four levels of distribution with fan-outs
+of four to eight.
 
-.. list-table:: Insertion on clk_core at SS, latest register, placement parasitics
+.. list-table:: Insertion budget on clk_core at SS, farthest sink
    :header-rows: 1
 
    * - Stage
-     - Cell
-     - Delay with its wire
-     - Arrival
-   * - Port driver into the trunk buffer at the pin
-     - BUFx2 (specified)
-     - 23.0 ps
-     - 23.0 ps
-   * - Trunk buffer at the pin, 96 um
-     - BUFx16f SLVT
-     - 35.8 ps
-     - 58.8 ps
-   * - Trunk repeater, 96 um
-     - BUFx16f SLVT
-     - 36.2 ps
-     - 95.0 ps
-   * - Root, four branches
-     - BUFx16f SLVT
-     - 39.7 ps
-     - 134.7 ps
-   * - Branch repeater, 76 um
-     - BUFx16f SLVT
-     - 32.7 ps
-     - 167.4 ps
-   * - Level 1
-     - BUFx16f SLVT
-     - 33.4 ps
-     - 200.8 ps
-   * - Level 2
-     - BUFx16f SLVT
-     - 33.4 ps
-     - 234.2 ps
-   * - Level 3
-     - BUFx16f SLVT
-     - 27.1 ps
-     - 261.3 ps
-   * - Last level, 18 leaf drivers
-     - BUFx16f SLVT
-     - 33.0 ps
-     - 294.3 ps
-   * - Leaf driver, 16 registers
-     - ICGx4 LVT
-     - 40.4 ps
-     - 334.7 ps
+     - Delay
+   * - Port driver (BUFx2) into the first trunk buffer
+     - 30 ps
+   * - Trunk, port to the centre of the sinks (about 220 um)
+     - 90 ps
+   * - Three branch levels to the last level (about 300 um with detours)
+     - 130 ps
+   * - Last distribution level, up to 20 leaf drivers within 50 um
+     - 30 ps
+   * - Leaf driver
+     - 45 ps
+   * - Total
+     - 325 ps against 350 ps
 
-The sum, 334.7 ps, misses the 330 ps that the placed block must meet to
-leave the routed block its 20 ps or so of extraction and detours under
-350 ps. Ten stages stand between the pin and a register, each of 22 to
-29 ps of cell delay and up to 12 ps of wire, and only the port driver and
-the leaf driver are fixed. Cutting a stage cost more than it saved: four
-levels of fan-out eight in place of four read 353 ps, and branches up to
-160 um without a repeater slowed the root for every register (348.6 ps).
-The routed block of the clean build of commit 9efbe5b, before its timing
-ECO, reads 327.2 ps at most and 300.9 ps mean with extracted parasitics,
-7.5 ps under its placed figure, because the trunk and the upper levels
-route at double width while the estimate takes M7 at single width. On
-160 nm wires the final database of the clean build of commit 9b9cd7d reads
-326.2 ps at most, 296.9 ps mean and 72.6 ps of skew at SS, 224.5 ps at
-most at FF.
-
-Skew follows from the same two paths. The earliest register hangs from a
-branch without a repeater (32.7 ps) whose levels have shorter wires, and
-from a one-register ICGx1 leaf (17.9 ps against 39.6 ps), so the skew at SS
-is 69.7 ps against 80 ps. At FF the tree reads 228.6 ps at most and 54.4 ps
-of skew. The divided clocks come through the same distribution and a
-divider gate copy in place of a leaf buffer, so their arrivals lie close
-to clk_core's (299.2 to 335.4 ps on clk_half, 305.8 to 329.7 ps on clk_qtr
-at SS on the placed block, against 420 ps). Every crossing register pair
-has its launch and capture in the same region, so the root-to-divided
-mismatch at a crossing is the skew between two nearby leaves. The clock
-report takes it over every functional crossing endpoint, 40.8 ps at SS and
-29.4 ps at FF at worst on the placed block.
-
-On that routed block the skew is 68.1 ps at SS and 55.7 ps at FF, and the
-worst mismatch 35.4 ps and 26.4 ps. The tool's tree builder, which this
-distribution replaced, read 391.7 ps
-mean and 400 ps at most on the same placement, and 390.0 ps mean and
-423.7 ps at most on the released database of version 1.0, because its
-branch levels took 55 to 80 ps each and its root at x = 197 um sent the
-west registers east along the trunk and back.
+Each 100 um added to the logic's length adds about 30 ps on the trunk and
+30 ps in the branches, so the packed floorplan (435 um) leaves about 25 ps of
+margin, and the first floorplan (670 um) could not meet the budget. The
+tree built on the packed floorplan reads 400 ps at most at SS with
+placement parasitics and 391.7 ps mean, 422.2 ps at most on the routed
+block with extracted ones, because the tree builder's branch levels take 55
+to 80 ps each where the budget allows about 45, so the budget is not met. The
+divided clocks come through the same distribution and a divider gate copy in
+place of a leaf buffer, so their insertion equals clk_core's within the few
+picoseconds between two leaf drivers, well under their 420 ps budget, and the
+root-to-divided mismatch at a crossing is the skew between two leaves of one
+region. The tree built on the first floorplan read 566 ps mean and 701 ps at
+most, because its clock gates drove up to 32 registers directly (up to
+321 ps of slew at TT), and its root stood 345 um from the port behind small
+repeaters. The clock report after every tree checks this budget.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
