@@ -8,8 +8,9 @@ and the asynchronous APB clock pclk), one supply pair on M9 and 448 signal
 pins. The divided clocks clk_half and clk_qtr are made inside the block and
 never appear at its boundary. Everything below can be taken from the views
 that ``make views`` writes into ``build/views``. The figures come from the
-final database of release 1.0: one run of ``make signoff`` on a clean
-checkout of commit afe7893 (flow, timing ECO and the whole sign-off run).
+final database of release 1.1: run 8 of the run record "make signoff from
+a clean checkout", a clean checkout of commit d72e2d9 to the routed block,
+then the timing ECO and the whole sign-off run at commit 74e83ea.
 
 Views
 -----
@@ -164,17 +165,17 @@ Clocks
      - Insertion at FF, min / mean / max
    * - ``clk_core``
      - 1.0 GHz from the chip PLL, also the source of clk_half and clk_qtr
-     - 350.0 / 390.0 / 423.7 ps
-     - 224.5 / 255.3 / 285.9 ps
+     - 348.4 / 390.3 / 420.9 ps
+     - 223.5 / 254.7 / 277.3 ps
    * - ``pclk``
      - 100 MHz APB clock, asynchronous to clk_core
-     - 164.7 / 174.8 / 180.6 ps
-     - 87.2 / 94.0 / 99.0 ps
+     - 99.4 / 106.8 / 109.2 ps
+     - 54.2 / 58.1 / 59.6 ps
 
 The insertion figures come from the clock report on the final database
-(the timing ECO's database of the clean build of commit afe7893) with its
-extracted parasitics; the ECO changes cells on data nets only. The SRAMs clock 35 to 92 ps ahead of the registers' mean at SS by
-design and are not counted.
+(the timing ECO's database of release 1.1) with its extracted parasitics;
+the ECO changes cells on data nets only. The SRAMs clock 38 to 109 ps
+ahead of the registers' mean at SS by design and are not counted.
 
 The specification's targets are 350 ps on clk_core and 420 ps on the divided
 clocks. The routed block misses the clk_core target at SS by 40 ps on the
@@ -278,10 +279,8 @@ The models carry the latest clock to output only, so a hold check at the top
 on the block's outputs uses a figure later than the earliest path. The top
 keeps the difference as hold margin on the LLR, APB, ``div_phase`` and scan
 outputs. ``make check-views`` prints its largest value at each corner. On
-the views of run 7 of the run record "make signoff from a clean checkout"
-(commit 5feb1d2, not the release) it read 18.8 ps at FF, 23.3 ps at TT and
-32.3 ps at SS, each on ``scan_out[22]``; the views of release 1.0 have not
-been read for it.
+the views of release 1.1 it reads 21.5 ps at FF, 27.1 ps at TT and 37.5 ps
+at SS, each on ``llr_data[165]``.
 
 Alignment and reset
 -------------------

@@ -685,6 +685,126 @@ repaired against the earlier SRAM clocks, then miss at FF. So the wide
 nets have to keep their wires through the ECO, with the router made to see
 their width, rather than be routed again; that change is not made yet.
 
+Run 8: commit d72e2d9, whole make signoff, and its ECO again at 74e83ea
+-----------------------------------------------------------------------
+
+Commit d72e2d9 carries the four RTL mends of release 1.1 (run record "RTL
+mends of release 1.1") on the flow of release 1.0, whose clock tree is the
+tool's tree builder again. A run to global route on commit dccb78d (the RTL
+of 1.0 with the CHANNEL_STATUS mend, 8 threads) had stopped in the repair
+after global route:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+   [INFO DPL-0035]  wire21863
+   [ERROR DPL-0036] Detailed placement failed.
+
+The flow calls the detailed placer there without arguments, so with its
+default reach (500 sites, 100 rows), while every other legalization of the
+flow uses the project's {1500 400} um. A pre-global-route hook gives those
+calls the project's reach (commit d72e2d9); the same step on that run's
+tree database then ended clean in 14.5 min on 6 threads, every cell placed.
+
+A fresh clone of commit d72e2d9, empty build folder, ``make signoff`` with
+14 threads pinned, on a machine of the same kind (15 cores, 47 GiB, a 24 GB
+swap file on). It ended after 2 h 48 min, largest process 45.3 GB (the
+detailed route).
+
+.. list-table:: Stages, from the flow's logs (elapsed time, peak memory)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+   * - synthesis
+     - 2.1 min
+     - 1.2 GB
+   * - floorplan, macros, taps, grid
+     - 1.4 min
+     - 1.4 GB
+   * - placement (global 5.6 min)
+     - 9.2 min
+     - 3.0 GB
+   * - clock tree with its repair
+     - 4.9 min
+     - 3.3 GB
+   * - hold sessions at SS and FF
+     - 1.5 and 1.9 min
+     - 
+   * - global route with its repair at SS
+     - 9.4 min
+     - 4.4 GB
+   * - detailed route (jemalloc)
+     - 53.0 min
+     - 45.3 GB
+   * - fill, final report, GDS
+     - 4.3 min
+     - 4.3 GB
+   * - timing ECO, five phases
+     - 9 min
+     - 
+   * - timing ECO: route of the changed nets (20 nets)
+     - 16 min
+     - 44.6 GB (second ECO)
+   * - timing ECO: final report and GDS
+     - 4 min
+     - 4.5 GB
+   * - sign-off run (13 cores) beside the own checks
+     - 51 min
+     - 
+
+The global route ended with no overflow and +0.153 ps of setup on its own
+estimates, and the detailed route left 6,779, 266, 10 and then 0
+violations. Sign-off gave ``SIGNOFF FAIL usrx (not signed off): 26 passed;
+failed: slack``, on one endpoint:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.00299 ns (at least 0), fft_i[8] to u_input_stage.port_i[8]$_DFFE_PP_/D;
+        1 of 69681 endpoints miss, by 0.00299 ns in all
+
+The ECO had read this path at +11.5 ps. The SDC takes its port budgets
+from a reference register at the mean clock arrival, picked when the SDC is
+read, and the ECO read the SDC before its extraction, on placement
+estimates: its reference arrived at 409.5 ps at SS, the sign-off run's at
+424.0 ps, the mean with the routes. A session on the final database that
+reads the SDC again after the SPEF reads -2.99 ps, as sign-off does.
+Commit 74e83ea makes the ECO read the SDC again on the extracted arrivals.
+Every other check passed, and the own checks too, but for the listed
+clock insertion miss.
+
+That commit changes only the ECO's script, so the flow's stages up to the
+routed database have the same inputs. We pulled it into run 8's clone and
+ran ``make eco`` and then the sign-off run and the own checks again
+(``make -k -j 2 signoff-run nice-own-checks``), 1 h 28 min in all. The ECO
+now saw two setup misses at SS before its swaps (worst -2.7 ps) and ended
+with 311 swaps at FF, 62 faster cells at SS, 2 slew buffers at SS and 8
+hold cells at FF, and its route of the 20 changed nets left 88, 1 and 0
+violations. Sign-off then gave ``SIGNOFF PASS usrx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``, with setup +5.9 ps at SS, hold +5.0 ps at FF, and every own check passing but the listed clk_core insertion miss, so ``make`` exits with an error on it. ``runs/signoff.csv`` holds this run's figures. The lock was compared in the working checkout (``signoff run --only lock``). The worst-path excerpts of ``make worst-paths`` were not cut for this run.
+
+.. list-table:: Run 8, first ECO and ECO again (sign-off and clock report)
+   :header-rows: 1
+
+   * - Figure
+     - d72e2d9
+     - 74e83ea
+   * - setup at SS, func
+     - -3.0 ps (fft_i[8])
+     - +5.9 ps
+   * - hold at FF
+     - +5.0 ps
+     - +5.0 ps
+   * - clk_core insertion at SS, mean and max
+     - 390.3 and 420.9 ps
+     - 390.3 and 420.9 ps
+   * - port register skew, clk_core at SS
+     - 41.8 ps
+     - 41.8 ps
+   * - verdict
+     - 26 passed; failed slack
+     - SIGNOFF PASS, 27 passed
+
 Time of make signoff
 --------------------
 

@@ -505,3 +505,25 @@ from the run on, with the thread count.
      - 48,170
      - 3 h 05 min in all, largest process 44.9 GB (14 threads; sign-off 13 cores); detailed route 53.6 min 44.5 GB, ECO route 11.0 + 31.5 min 43.8 GB, sign-off and own checks 43 min
      - make signoff from a clean checkout
+   * - make signoff from a clean checkout, release 1.1 RTL on the tree builder's tree (base, eco)
+     - d72e2d9
+     - sign-off: SIGNOFF FAIL, 26 passed; failed slack
+     - -0.0030 (sign-off, SS, one endpoint)
+     - -0.0030 (sign-off, SS)
+     - +0.0050 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc, routing and lvs pass)
+     - 48,975
+     - 2 h 48 min in all, largest process 45.3 GB (14 threads; sign-off 13 cores); global route 9.4 min 4.4 GB, detailed route 53.0 min 45.3 GB, ECO 29 min (route 16 min), sign-off and own checks 51 min
+     - make signoff from a clean checkout
+   * - the same routed block, ECO and sign-off again (eco)
+     - 74e83ea
+     - sign-off: SIGNOFF PASS, 27 passed (release 1.1)
+     - +0.0059 (sign-off, SS)
+     - 0
+     - +0.0050 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc, routing and lvs pass)
+     - 48,975
+     - 1 h 28 min, largest process 45.3 GB; ECO route 44.6 GB, sign-off and own checks 51 min
+     - make signoff from a clean checkout
